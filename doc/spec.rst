@@ -1,0 +1,348 @@
+.. ============================================================================
+.. spec.rst  Flint-DET slice specification
+.. ============================================================================
+
+=================================
+Flint-DET Slice Specification
+=================================
+
+1. Design
+=========
+
+Flint-DET is the faster-than-Nyquist (FTN) equalizer and turbo detector slice of an E-band
+backhaul modem. Sixteen slices share one transform engine and one LDPC decoder. A slice takes the
+spectrum of each unique-word-framed block of 512 16-QAM symbols, estimates the channel per bin from
+pilot blocks, computes MMSE weights at one bin per cycle and applies them at two bins per cycle.
+The equalized spectrum goes back to the transform engine, whose time samples return to the slice.
+Because the FTN packing leaves real-valued intersymbol interference (ISI), the I and Q rails are
+detected separately as four-level (PAM-4) sequences by a reduced-state max-log BCJR. Its
+extrinsic values go to the decoder, and a second pass uses the decoder's a priori values.
+
+The slice is one flat level, ``flint_det``, in ASAP7 at 800 MHz. It holds 19 single-port SRAM
+macros and about 52,000 standard cells as placed. Two blocks are detected at once, interleaved
+cycle by cycle, which gives one block per 2,200 cycles. Each block carries 448 data symbols of
+4 bits after its 64-symbol unique word, so sixteen slices carry
+
+    16 x 1,792 bit / (2,200 x 1.25 ns) = 10.4 Gb/s.
+
+The ports, beat formats and handshake rules are given in the Flint-DET Interface Specification
+(doc/interface.rst). This document gives the function, the arithmetic, the schedule, the memories,
+the clocking and the floorplan.
+
+2. Units
+========
+
+The units are listed below in data-flow order, with the cell estimate at 8 trellis states.
+
+============== ============================================================= ================== =======
+Unit           Function                                                      Rate               Cells
+============== ============================================================= ================== =======
+spec_rx        Skid buffer, header and parameter parser, received-spectrum   1 beat/cycle       1,500
+               writes, dispatch in arrival order
+chan_est       Per-bin channel estimate from a pilot block, MMSE weight      1 bin/cycle        8,000
+               with a pipelined reciprocal
+fde_apply      Two complex weight multiplies, spectrum output                2 bins/cycle       5,000
+time_rx        Rounds time samples to 16 bits, writes equalized halves       1 sample/cycle     1,000
+bcjr_ctrl      Slot, rail and pass schedule, store addressing, stalls,                          2,000
+               parameter sets, equalized-buffer pool
+bcjr_fwd       Forward branch metrics with per-survivor tails, two-cycle     1 step/2 cycles    10,000
+               add-compare-select (ACS)                                      per slot
+bcjr_bwd       Backward recursion, same structure                            1 step/2 cycles    10,000
+                                                                             per slot
+bcjr_llr (x2)  alpha + gamma + beta sums, four min trees, extrinsic          1 step/2 cycles    2 x 5,000
+apr_rx         A priori input, credit return                                 1 beat/cycle       500
+ext_tx         Extrinsic FIFO and credit counter                             1 beat/cycle       1,500
+clock_switch   Rate mux, test mux, synchronizers, reset synchronizers,                          200
+               port quiet sequence
+============== ============================================================= ================== =======
+
+3. Front-end arithmetic
+=======================
+
+All values are two's complement integers. ``>>`` is an arithmetic shift (floor). ``sat16``
+clips to [-32768, 32767] and ``sat8`` to [-128, 127]. A bin ``Y`` has a real part ``Yr`` and an
+imaginary part ``Yi`` of 16 bits each. The bins of a block are numbered k = 0 to 511, two to a
+beat (bin 2m in beat m, low half, and bin 2m+1, high half).
+
+3.1 Pilot sequence
+------------------
+
+The pilot block is a constant-modulus sequence, so no table is needed. For bin k the pilot is
+P[k] = j^q[k] with
+
+    q[0] = 0,  q[k] = (q[k-1] + k) mod 4.
+
+3.2 Channel estimate
+--------------------
+
+The estimate is the received pilot bin rotated back, H[k] = Y[k] * conj(P[k]).
+
+====== =============== ===============
+q[k]   Hr              Hi
+====== =============== ===============
+0      Yr              Yi
+1      Yi              -Yr
+2      -Yr             -Yi
+3      -Yi             Yr
+====== =============== ===============
+
+A negation saturates, so -(-32768) gives 32767.
+
+3.3 MMSE weight
+---------------
+
+The weight of bin k uses the noise variance ``nv`` (16 bits, unsigned) of the pilot block's own
+parameter set.
+
+    P2 = Hr*Hr + Hi*Hi                    (unsigned, 32 bits)
+    D  = max((P2 >> 9) + nv, 1024)
+    R  = floor(2^32 / D)                  (at most 2^22, 23 bits)
+    Wr = sat16((Hr * R) >> 17)
+    Wi = sat16((-Hi * R) >> 17)           (-Hi exact, 17 bits)
+
+The weight approximates conj(H) * 2^24 / (|H|^2 + nv * 2^9). A channel gain |H| of 2^12 gives a
+weight of about 2^12. The floor of 1,024 on ``D`` keeps ``R`` within 23 bits and acts as a noise
+floor for weak bins. The reciprocal is exact, so any divider that returns the floor is allowed.
+
+Weights are written only by a pilot block. Until the first pilot block after reset has been
+processed, every bin uses the weight (4096, 0), which passes the spectrum unchanged.
+
+3.4 Equalizer
+-------------
+
+    Zr = sat16((Wr*Yr - Wi*Yi + 2048) >> 12)
+    Zi = sat16((Wr*Yi + Wi*Yr + 2048) >> 12)
+
+3.5 Time samples
+----------------
+
+A time sample has 24-bit I and Q parts ``s``. Each is rounded to 16 bits as
+
+    r = sat16((s + 128) >> 8).
+
+At the nominal scale a PAM-4 level of +-1 is 1,024 and +-3 is 3,072.
+
+4. Detector arithmetic
+======================
+
+4.1 Symbols and trellis
+-----------------------
+
+Each rail carries one PAM-4 symbol x[n] per step, n = 0 to 511. A symbol is coded in 2 bits c,
+with x = 2c - 3, and carries two Gray-mapped bits.
+
+====== ===== ==== ====
+Code   x     b0   b1
+====== ===== ==== ====
+0      -3    0    0
+1      -1    0    1
+2      +1    1    1
+3      +3    1    0
+====== ===== ==== ====
+
+So b0 = c[1] and b1 = c[1] xor c[0]. The taps h0 to h5 (8 bits, signed) give the noiseless sample
+
+    y = 16 * (h0*x[n] + h1*x[n-1] + h2*x[n-2] + h3*x[n-3] + h4*x[n-4] + h5*x[n-5]).
+
+The trellis has S = 2^k states, set by the parameter ``STATES`` (4, 8 or 16; the design uses 8).
+The state before step n holds the code of x[n-1] in bits [k-1:k-2] and, for 8 states, the sign
+bit c[1] of x[n-2] in bit 0, or, for 16 states, the whole code of x[n-2] in bits [1:0]. Every
+state also carries a tail of four codes t2, t3, t4, t5 for x[n-2] to x[n-5] (8 bits, t2 in bits
+[1:0]), so the taps h0 to h5 are covered.
+
+From state p the input code u leads to the state
+
+    q = (u << (k-2)) | (p >> 2),
+
+and the four predecessors of state q are p_j = ((q mod 2^(k-2)) << 2) | j for j = 0 to 3. The
+code of x[n-1] in state p is a(p) = p >> (k-2).
+
+4.2 Branch metric
+-----------------
+
+Metrics are distances (smaller is better), unsigned, 8 bits. For state p, input u, the tail codes
+t2 to t5 and the sample r (16 bits) of the step:
+
+    y    = 16 * (h0*x(u) + h1*x(a(p)) + h2*x(t2) + h3*x(t3) + h4*x(t4) + h5*x(t5))
+    e    = r - y
+    ea   = min(255, |e| >> 4)
+    bmc  = min(255, (ea*ea) >> sh)
+    bm   = min(255, bmc + ((c0 + c1) >> 1))
+
+The metric shift ``sh`` comes from the block's noise variance: sh = min(7, max(0, msb(nv) - 8)),
+where msb(v) is the index of the highest set bit and msb(0) = 0. The a priori cost of bit i is
+c_i = max(La_i, 0) when b_i(u) = 1 and max(-La_i, 0) when b_i(u) = 0, where La_0 and La_1 are the
+step's a priori values (8 bits, signed, positive favours bit 0). In the first pass c_0 = c_1 = 0.
+
+4.3 Forward recursion
+---------------------
+
+The forward unit starts at step 0 with alpha_0(s) = 0 and tail_0(s) = 0 for every state s. At step
+n, for each state q, with the predecessors p_j and m_n = min over s of alpha_n(s):
+
+    alpha_{n+1}(q) = min(255, min_j (alpha_n(p_j) + bm_n(p_j, u_q)) - m_n)
+    tail_{n+1}(q)  = ((tail_n(p*) << 2) | a(p*)) mod 256
+
+where u_q = q >> (k-2) is the input that leads into q, the branch metric uses the tail of p_j,
+and p* is the predecessor that gives the minimum, the lowest j on a tie. The forward unit always
+takes t2 to t5 from the tail.
+
+4.4 Backward recursion
+----------------------
+
+The backward unit starts at step 511 with beta_512(s) = 0 for every state s. At step n, with
+m'_n = min over s of beta_{n+1}(s):
+
+    beta_n(p) = min(255, min_u (bm_n(p, u) + beta_{n+1}(q(p, u))) - m'_n)
+
+In its first half (n = 511 down to 256) the backward unit has no survivor tails. It takes t3 to
+t5 from the hard decisions d[n-3] to d[n-5]. The code t2 comes from the state where the state
+holds it (16 states: p[1:0]), from the state's sign bit and the decision's magnitude for 8 states
+(t2 = {p[0], p[0] xnor big(d[n-2])}, where big(c) = c[1] xnor c[0]), and from d[n-2] for 4 states.
+In its second half (n = 255 down to 0) it takes the whole tail of state p at step n from the
+forward store.
+
+The hard decision d[m] is 0 for m < 0. In the first pass it slices r[m] against T = 32*h0: code 0
+if r < -T, 1 if r < 0, 2 if r < T, else 3. In the second pass it is the code of the a priori signs:
+c[1] = (La_0[m] < 0) and c[0] = (La_0[m] < 0) xor (La_1[m] < 0).
+
+4.5 LLR and extrinsic
+---------------------
+
+For step n the LLR unit forms, for each input code u,
+
+    L(u) = min over p of (alpha_n(p) + bm_n(p, u) + beta_{n+1}(q(p, u)))
+
+with the forward tails in bm (10 bits, no saturation), and then
+
+    L0 = min(L(2), L(3)) - min(L(0), L(1))
+    L1 = min(L(1), L(2)) - min(L(0), L(3))
+    E_i = sat8(L_i - La_i)      (second pass)
+    E_i = sat8(L_i)             (first pass)
+
+A positive value favours bit 0. The forward LLR unit serves steps 256 to 511 with its own alpha,
+its own branch metrics and beta read from the backward store. The backward LLR unit serves steps
+255 down to 0 with its own beta, and alpha and the tails read from the forward store. The two
+units therefore compute the same function.
+
+5. Detector schedule
+====================
+
+5.1 Rail-passes
+---------------
+
+A rail-pass runs the forward and backward recursions over the 512 steps of one rail. It has two
+halves of 256 steps. In the first half the forward unit runs steps 0 to 255 and the backward unit
+steps 511 down to 256, and each writes its store. In the second half the forward unit runs steps
+256 to 511 and reads the backward store, the backward unit runs steps 255 down to 0 and reads the
+forward store, and each LLR unit emits one step. A step takes two cycles, so a half takes 512
+cycles and a rail-pass 1,024 cycles, plus the turnaround at its start.
+
+A block with two passes runs the rail-passes I1, Q1, I2 and Q2, and a block with one pass runs I1
+and Q1. The first pass of a two-pass block asks the decoder for the a priori values of its rail.
+The second pass of a rail starts only when all of that rail's a priori values have arrived.
+
+5.2 Slots
+---------
+
+Two slots, A and B, share the units. The forward, backward and LLR pipelines alternate cycles:
+slot A takes the first stage of the two-cycle ACS loop in even cycles and slot B in odd cycles.
+Slot B runs half a rail-pass out of phase with slot A, so one slot is always in its first half
+while the other is in its second half. The schedule runs continuously in half-periods of 256
+steps. At the start of each half-period the slot that enters its first half starts a rail-pass.
+When that slot has no block to continue, it takes the oldest complete equalized block, if there
+is one, or else runs an empty rail-pass in phase, with no store writes, extrinsics or a priori
+demand. The last block of a burst therefore always drains.
+
+5.3 Stalls and turnaround
+-------------------------
+
+A stall holds both slots, so the phase is kept. The slots stall when the extrinsic FIFO cannot
+take the steps in flight, or when a busy slot is to start the second pass of a rail whose a priori
+values are not complete. An empty slot never stalls the other.
+
+Each half-period begins with a turnaround in which both slots hold until the last store write of
+the ending half can be read back, and the pipelines refill. The turnaround must stay within
+38 cycles. Per block the detector needs 2 x 1,024 cycles of rail-passes, and two rail-pass starts
+of each slot fall in every 2,200 cycles, so
+
+    2 x 1,024 + 4 x 38 = 2,200 cycles per block.
+
+5.4 In-place store sharing
+--------------------------
+
+The forward and backward stores each hold 256 steps, and both slots share them in place. The slot
+in its first half writes a step while the slot in its second half reads one. Slot A writes its
+steps in descending address order and slot B in ascending order. For step index i of a half
+(i = n for the forward unit, i = 511 - n for the backward unit), the address is 255 - i for slot
+A and i for slot B. The reading slot therefore walks the addresses in the same direction as the
+writing slot. Every store write lags its step by one step (two cycles), so at every address the
+read of the slot in its second half comes before the write of the slot in its first half.
+
+The table below shows the forward store at step time i of a half-period (two cycles each) for
+both pairings of the slots. The backward store works the same way.
+
+========= ======================== ================= =================================
+Pairing   Reader (second half)     Reads address     Writer (first half) writes it
+========= ======================== ================= =================================
+A reads   A backward, step 255-i   i                 B forward, step i, at step time i+1
+B reads   B backward, step 255-i   255 - i           A forward, step i, at step time i+1
+========= ======================== ================= =================================
+
+Without the lag, slot A (even cycles) would write step i in the cycle before slot B reads the same
+address. With the lag every read of an address precedes its write in both pairings. An
+assertion in the store wrapper checks that no address is written before the other slot has read
+it.
+
+6. Memories
+===========
+
+The 19 macros are the kit's fakeram views, each behind a wrapper of its own. Every macro has one
+port, and a read gives the old word in the next cycle. Readers use the read data only in the cycle
+after a read with the chip enable high.
+
+============== ================= ===== ==================================================
+Store          Macro             Count Word
+============== ================= ===== ==================================================
+Received       fakeram_256x64    2     Beat m of a block: bins 2m and 2m+1
+Weights        fakeram_256x64    1     Word m: weights of bins 2m ([31:0]) and 2m+1
+Equalized      fakeram7_128x64   6     Buffer b, half h, word w: samples 256h + 2w and
+                                       256h + 2w + 1, each I [15:0] and Q [31:16]
+Forward        fakeram7_256x32   4     alpha of states 0-3, alpha 4-7, tails 0-3,
+                                       tails 4-7, 8 bits each, state 0 lowest
+Backward       fakeram7_256x32   2     beta_{n+1} of states 0-3 and 4-7
+A priori       fakeram7_256x32   4     Slot x rail: word w is a priori beat w (steps 2w, 2w+1)
+============== ================= ===== ==================================================
+
+Three equalized blocks are resident at once (slot A, slot B, and one filling). The forward and
+backward store widths are those of 8 states. A ``STATES`` value of 4 or 16 halves or doubles their
+macro count.
+
+7. Parameter sets
+=================
+
+A parameter set holds the taps h0 to h5, the noise variance and the pass count. After reset the
+set is h0 = 64, h1 to h5 = 0, nv = 4096, two passes. A parameter packet replaces the set for every
+block whose header follows it. Each block captures the current set at its header and keeps its own
+copy through the slice, in the received buffer, then the equalized buffer, and then its slot.
+There are six sets: the current one, one for each received buffer and one for each equalized
+buffer.
+
+8. Ordering
+===========
+
+Received buffers are processed strictly in arrival order. A pilot block's weights are computed
+only after every earlier data block has been equalized, and later data blocks wait until the
+weights are written. A data block starts equalization only when an equalized buffer is free; the
+buffer is taken at that moment and the time samples fill buffers in the same order. Slots take
+complete equalized blocks in fill order.
+
+9. Clocking, modes and reset
+============================
+
+Written in section 9 of this document by the clocking design (see below).
+
+10. Floorplan
+=============
+
+Written with the floorplan (see below).
