@@ -169,7 +169,7 @@ t2 to t5 and the sample r (16 bits) of the step:
     bmc  = min(255, (ea*ea) >> sh)
     bm   = min(255, bmc + ((c0 + c1) >> 1))
 
-The metric shift ``sh`` comes from the block's noise variance: sh = min(7, max(0, msb(nv) - 8)),
+The metric shift ``sh`` comes from the block's noise variance: sh = min(7, max(0, msb(nv) - 4)),
 where msb(v) is the index of the highest set bit and msb(0) = 0. The a priori cost of bit i is
 c_i = max(La_i, 0) when b_i(u) = 1 and max(-La_i, 0) when b_i(u) = 0, where La_0 and La_1 are the
 step's a priori values (8 bits, signed, positive favours bit 0). In the first pass c_0 = c_1 = 0.
