@@ -21,7 +21,7 @@ extrinsic values go to the decoder, and a second pass uses the decoder's a prior
 The slice is one flat level, ``flint_det``, in ASAP7 at 800 MHz. It holds 19 single-port SRAM
 macros and about 52,000 standard cells as placed. Two blocks are detected at once, interleaved
 cycle by cycle, which gives one block per 2,200 cycles. Each block carries 448 data symbols of
-4 bits after its 64-symbol unique word, so sixteen slices carry
+4 bits after its 64-symbol unique word, so sixteen slices carry ::
 
     16 x 1,792 bit / (2,200 x 1.25 ns) = 10.4 Gb/s.
 
@@ -68,7 +68,7 @@ beat (bin 2m in beat m, low half, and bin 2m+1, high half).
 ------------------
 
 The pilot block is a constant-modulus sequence, so no table is needed. For bin k the pilot is
-P[k] = j^q[k] with
+P[k] = j^q[k] with ::
 
     q[0] = 0,  q[k] = (q[k-1] + k) mod 4.
 
@@ -92,7 +92,7 @@ A negation saturates, so -(-32768) gives 32767.
 ---------------
 
 The weight of bin k uses the noise variance ``nv`` (16 bits, unsigned) of the pilot block's own
-parameter set.
+parameter set. ::
 
     P2 = Hr*Hr + Hi*Hi                    (unsigned, 32 bits)
     D  = max((P2 >> 9) + nv, 1024)
@@ -100,7 +100,7 @@ parameter set.
     Wr = sat16((Hr * R) >> 17)
     Wi = sat16((-Hi * R) >> 17)           (-Hi exact, 17 bits)
 
-The weight approximates conj(H) * 2^24 / (|H|^2 + nv * 2^9). A channel gain |H| of 2^12 gives a
+The weight approximates ``conj(H) * 2^24 / (|H|^2 + nv * 2^9)``. A channel gain ``|H|`` of 2^12 gives a
 weight of about 2^12. The floor of 1,024 on ``D`` keeps ``R`` within 23 bits and acts as a noise
 floor for weak bins. The reciprocal is exact, so any divider that returns the floor is allowed.
 
@@ -110,13 +110,15 @@ processed, every bin uses the weight (4096, 0), which passes the spectrum unchan
 3.4 Equalizer
 -------------
 
+The equalized bin is the product of weight and bin, rounded::
+
     Zr = sat16((Wr*Yr - Wi*Yi + 2048) >> 12)
     Zi = sat16((Wr*Yi + Wi*Yr + 2048) >> 12)
 
 3.5 Time samples
 ----------------
 
-A time sample has 24-bit I and Q parts ``s``. Each is rounded to 16 bits as
+A time sample has 24-bit I and Q parts ``s``. Each is rounded to 16 bits as ::
 
     r = sat16((s + 128) >> 8).
 
@@ -140,7 +142,7 @@ Code   x     b0   b1
 3      +3    1    0
 ====== ===== ==== ====
 
-So b0 = c[1] and b1 = c[1] xor c[0]. The taps h0 to h5 (8 bits, signed) give the noiseless sample
+So b0 = c[1] and b1 = c[1] xor c[0]. The taps h0 to h5 (8 bits, signed) give the noiseless sample ::
 
     y = 16 * (h0*x[n] + h1*x[n-1] + h2*x[n-2] + h3*x[n-3] + h4*x[n-4] + h5*x[n-5]).
 
@@ -150,7 +152,7 @@ bit c[1] of x[n-2] in bit 0, or, for 16 states, the whole code of x[n-2] in bits
 state also carries a tail of four codes t2, t3, t4, t5 for x[n-2] to x[n-5] (8 bits, t2 in bits
 [1:0]), so the taps h0 to h5 are covered.
 
-From state p the input code u leads to the state
+From state p the input code u leads to the state ::
 
     q = (u << (k-2)) | (p >> 2),
 
@@ -161,7 +163,7 @@ code of x[n-1] in state p is a(p) = p >> (k-2).
 -----------------
 
 Metrics are distances (smaller is better), unsigned, 8 bits. For state p, input u, the tail codes
-t2 to t5 and the sample r (16 bits) of the step:
+t2 to t5 and the sample r (16 bits) of the step::
 
     y    = 16 * (h0*x(u) + h1*x(a(p)) + h2*x(t2) + h3*x(t3) + h4*x(t4) + h5*x(t5))
     e    = r - y
@@ -178,7 +180,7 @@ step's a priori values (8 bits, signed, positive favours bit 0). In the first pa
 ---------------------
 
 The forward unit starts at step 0 with alpha_0(s) = 0 and tail_0(s) = 0 for every state s. At step
-n, for each state q, with the predecessors p_j and m_n = min over s of alpha_n(s):
+n, for each state q, with the predecessors p_j and m_n = min over s of alpha_n(s)::
 
     alpha_{n+1}(q) = min(255, min_j (alpha_n(p_j) + bm_n(p_j, u_q)) - m_n)
     tail_{n+1}(q)  = ((tail_n(p*) << 2) | a(p*)) mod 256
@@ -191,7 +193,7 @@ takes t2 to t5 from the tail.
 ----------------------
 
 The backward unit starts at step 511 with beta_512(s) = 0 for every state s. At step n, with
-m'_n = min over s of beta_{n+1}(s):
+m'_n = min over s of beta_{n+1}(s)::
 
     beta_n(p) = min(255, min_u (bm_n(p, u) + beta_{n+1}(q(p, u))) - m'_n)
 
@@ -209,11 +211,11 @@ c[1] = (La_0[m] < 0) and c[0] = (La_0[m] < 0) xor (La_1[m] < 0).
 4.5 LLR and extrinsic
 ---------------------
 
-For step n the LLR unit forms, for each input code u,
+For step n the LLR unit forms, for each input code u, ::
 
     L(u) = min over p of (alpha_n(p) + bm_n(p, u) + beta_{n+1}(q(p, u)))
 
-with the forward tails in bm (10 bits, no saturation), and then
+with the forward tails in bm (10 bits, no saturation), and then ::
 
     L0 = min(L(2), L(3)) - min(L(0), L(1))
     L1 = min(L(1), L(2)) - min(L(0), L(3))
@@ -264,7 +266,7 @@ values are not complete. An empty slot never stalls the other.
 Each half-period begins with a turnaround in which both slots hold until the last store write of
 the ending half can be read back, and the pipelines refill. The turnaround must stay within
 38 cycles. Per block the detector needs 2 x 1,024 cycles of rail-passes, and two rail-pass starts
-of each slot fall in every 2,200 cycles, so
+of each slot fall in every 2,200 cycles, so ::
 
     2 x 1,024 + 4 x 38 = 2,200 cycles per block.
 
@@ -340,7 +342,237 @@ complete equalized blocks in fill order.
 9. Clocking, modes and reset
 ============================
 
-Written in section 9 of this document by the clocking design (see below).
+9.1 Clock Structure
+-------------------
+
+The slice has three source clocks and one generated clock. Every register and every macro is
+clocked by ``clk_core``, except the flops of the multiplexers and the reset synchronizers of the
+three source clocks. The clocks are listed below.
+
+==============  ===========  ============  ==============================================
+Clock           Period       Source        Use
+==============  ===========  ============  ==============================================
+``clk_wide``    1.25 ns      Pin           Rate multiplexer input 0, 2 GHz channel
+``clk_narrow``  2.0 ns       Pin           Rate multiplexer input 1, 1.25 GHz channel
+``clk_scan``    10.0 ns      Pin           Test multiplexer input 1, shift only
+``clk_core``    As selected  Test mux out  Every other register and all macros
+==============  ===========  ============  ==============================================
+
+``clk_wide`` and ``clk_narrow`` feed the rate multiplexer, which ``rate_now`` controls. Its output
+``clk_rate`` and ``clk_scan`` feed the test multiplexer, which ``test_mode`` controls. The test
+multiplexer's output is ``clk_core`` and drives the one clock tree. Both multiplexers are placed at
+the clock pins in the south clock entry gap, and ``clock_switch`` contains them.
+
+Each multiplexer input has the cells listed below, all instantiated behind wrappers and kept
+through synthesis and placement.
+
+=====================  ===================================  =====================================
+Function               Kit cell                             Clock
+=====================  ===================================  =====================================
+Enable synchronizer    2 x ``DFFASRHQNx1_ASAP7_75t_R``      That input's clock
+Closing flop           ``DFFASRHQNx1_ASAP7_75t_R``          That input's clock
+Clock gate             ``ICGx2_ASAP7_75t_SL``               That input's clock, test pin tied low
+Output OR              ``OR2x2_ASAP7_75t_SL``               One per multiplexer
+=====================  ===================================  =====================================
+
+The gate and the OR lie in the insertion delay of every ``clk_core`` sink, twice over. They are
+SLVT because the SLVT gate is the fastest of the kit (26 ps clock to gated clock at SS against
+41 ps for RVT, 20 ps input transition), so the two multiplexers fit the 105 ps that the insertion
+budget allows, and the 5% OCV derate applies to the smaller delay. The synchronizer flops are not
+on the clock path and are RVT.
+
+9.2 Glitch-Free Multiplexer
+---------------------------
+
+An input's gate opens only after the other input's gate has closed. Each input requests its gate
+when the select chooses it and the other input is not busy. The request passes the two-flop
+synchronizer of that input's clock and becomes the gate enable. The clock gate latches the enable
+in the low phase, so every output pulse is a whole pulse of one source. An input counts as busy
+while its enable is high and for one more edge of its own clock, taken from the closing flop. By
+then its gate has passed its last pulse and is low, so the other input never opens while this
+output is high. The low phase between the two clocks is therefore at least half the old period
+plus two new periods.
+
+Both gates are closed while their synchronizers are cleared. The first selection after a clear
+needs only the selected clock, because the other input is not busy. A change of select needs
+both clocks of that multiplexer running. The select must hold each value for at least 100 ns,
+which covers the slowest complete change (old input ``clk_scan``). ``rate_now`` meets this by
+construction, and ``test_mode`` must meet it at the pin.
+
+The change of a multiplexer, counted in rising edges of its inputs, is given below. An edge in
+parentheses applies when the first synchronizer stage resolves one edge late.
+
+=======================================================  ===================================
+Event                                                    Edge
+=======================================================  ===================================
+Select taken by the old input's first stage              Old edge 1 after the change
+Last old pulse at the output                             Old edge 2 (3)
+Old input no longer busy                                 Old edge 3 (4)
+First new pulse at the output                            New edge 3 (4) after that old edge
+=======================================================  ===================================
+
+The resulting gap between the last old and the first new rising edge at ``clk_core`` is listed
+below for the rate multiplexer.
+
+================  ===================  ===================  =====================
+Change            Shortest gap         Longest gap          Shortest low phase
+================  ===================  ===================  =====================
+Wide to narrow    5.25 ns              9.25 ns              4.6 ns
+Narrow to wide    4.5 ns               7.0 ns               3.5 ns
+================  ===================  ===================  =====================
+
+9.3 Clock Gating and Scan Enable
+--------------------------------
+
+Clock gates inside the units use ``clock_gate``, whose test pin takes ``scan_en``, so every gated
+register shifts. The four gates of the two multiplexers have their test pins tied low. A high
+``scan_en`` therefore never opens a multiplexer input, and ``clk_core`` shows only the clock that
+``test_mode`` and ``rate_now`` select. ``rate_now`` holds while ``scan_en`` is high, so shifted
+data never moves the rate multiplexer.
+
+9.4 Modes
+---------
+
+The modes are listed below.
+
+==========  ============  =============  ===========  ================================
+Mode        ``rate_sel``  ``test_mode``  ``scan_en``  ``clk_core``
+==========  ============  =============  ===========  ================================
+wide        0             0              0            ``clk_wide``
+narrow      1             0              0            ``clk_narrow``
+shift       Any           1              1            ``clk_scan``
+==========  ============  =============  ===========  ================================
+
+``rate_sel`` and ``test_mode`` are asynchronous and synchronized inside the slice. ``scan_en`` is a
+scan port timed at 40% of the active clock. Both functional clocks keep running in shift. A change
+of ``rate_sel`` during shift is held and made, with the quiet sequence, once ``scan_en`` is low.
+``test_mode`` changes only while ``rst_n`` is low or while every port is idle, and ``rst_n`` stays
+high during shift, since ``clk_core`` stops in reset.
+
+9.5 Resets
+----------
+
+``rst_n`` is the only reset and is shared with the transform engine and the decoder. Its
+assertion acts at once in every domain. Its release is synchronized in each domain, and a domain
+whose clock is stopped stays in reset until that clock runs. The domains are listed below.
+
+===============================  =====================  ==============================  ==========================
+Domain                           Reset                  Holds in reset                  Released
+===============================  =====================  ==============================  ==========================
+``clk_wide``                     Own synchronizer       Rate mux input 0 closed         Wide edge 2 (3)
+``clk_narrow``                   Own synchronizer       Rate mux input 1 closed         Narrow edge 2 (3)
+``clk_scan``                     Own synchronizer       Test mux input 1 closed         Scan edge 2 (3)
+``clk_rate`` (test mux input 0)  ``rst_n`` directly     Test mux input 0 closed         With ``rst_n``
+``clk_core``                     ``core_rst_n``         Every ``clk_core`` register     ``clk_core`` edge 2
+===============================  =====================  ==============================  ==========================
+
+Edges are counted from the first rising edge of that clock after ``rst_n`` rises. The test
+multiplexer's ``clk_rate`` input is cleared by ``rst_n`` itself. Its release needs no
+synchronizer, because ``clk_rate`` has no edge until the fifth edge of the selected source after
+``rst_n`` rises.
+
+While ``rst_n`` is low both multiplexers are closed, so ``clk_core`` stops after the pulse in
+progress. ``core_rst_n`` is asserted at once. It clears the ready, valid and credit outputs and
+both credit counters asynchronously, so no port accepts or offers a transfer in reset or before
+the first ``clk_core`` edge. Every other ``clk_core`` register is reset synchronously, on the two
+``clk_core`` edges before ``core_rst_n`` rises. Every control register is reset directly, so
+these two edges clear every pipeline and handshake. ``rate_now`` follows ``rate_sel`` while
+``rst_n`` is low and keeps the value that ``rate_sel`` has when ``rst_n`` rises. That clock must
+be running for ``clk_core`` to start. After reset ``ports_quiet`` is low and the quiet sequence is
+idle.
+
+The start after ``rst_n`` rises is given below in rising edges of the selected source clock.
+
+==========================================  ==================  ==============
+Event                                       Functional modes    Shift
+==========================================  ==================  ==============
+Domain reset released                       2 (3)               2 (3)
+First ``clk_core`` edge                     7 (8)               5 (6)
+``core_rst_n`` rises                        8 (9)               6 (7)
+First ``clk_core`` edge out of reset        9 (10)              7 (8)
+==========================================  ==================  ==============
+
+A port can take its first transfer at the first ``clk_core`` edge out of reset.
+
+9.6 Minimum Reset Length
+------------------------
+
+``rst_n`` must stay low for at least 1 ns. The pulse has to reach only the asynchronous pins of the
+flops that it clears, because the synchronizers stretch it for every clock, pipeline and
+handshake. Each part is listed below with what it needs from the pulse.
+
+=================================  ============================================  ==================
+Part                               Cleared by                                    Needs while low
+=================================  ============================================  ==================
+Reset synchronizers (four)         Set and reset pins of ``DFFASRHQNx1``         Pin pulse width
+Multiplexer synchronizers          Domain resets, low for two more edges         Nothing further
+Multiplexer gates                  Enable low in the next low phase              Nothing further
+``rate_now``                       Load through its set and reset pins           Pin pulse width
+Port flops and credit counters     ``core_rst_n``, low until clock edge 2        Nothing further
+Other ``clk_core`` registers       Two ``clk_core`` edges after the restart      Nothing further
+=================================  ============================================  ==================
+
+The kit gives ``DFFASRHQNx1`` a minimum pulse width on ``SETN`` and ``RESETN`` of at most 81 ps at
+SS for transitions up to 80 ps. ``rst_n`` reaches 13 flops and two gates at the clock entry gap, so its
+transition stays well under that. The 1 ns minimum leaves a factor of twelve, and it is shorter
+than one ``clk_wide`` period, so the slice needs no clock edge inside the pulse. The modem top
+holds ``rst_n`` low for the longest minimum of the slice, the transform engine and the decoder.
+
+9.7 Rate Switch
+---------------
+
+The transform engine and the decoder change rate together with the slice. When the synchronized
+``rate_sel`` differs from ``rate_now``, ``clock_switch`` raises ``ports_quiet``. Every ready, valid
+and credit output is forced low from the next ``clk_core`` edge until the edge after
+``ports_quiet`` falls. Beats and credits that arrive meanwhile are still taken, because a neighbour
+may have launched them before its own quiet point. Four edges after ``ports_quiet`` rises,
+``rate_now`` changes. The old clock gives exactly two more edges at ``clk_core``, because the old
+input takes the select one edge after ``clk_core`` launches it. ``ports_quiet`` falls at the
+eighth edge of the new clock.
+
+The sequence is given below. Old edges are the rising edges of the old source clock after
+``rate_sel`` changes at the pin, which are also the ``clk_core`` edges. New edges are
+``clk_core`` edges on the new clock.
+
+============================================  ==========================================
+Event                                         Edge
+============================================  ==========================================
+``rate_sel`` taken by the synchronizer        Old 1 (2)
+``ports_quiet`` rises                         Old 3 (4)
+Ready, valid and credit outputs low           From old 4 (5)
+``rate_now`` changes                          Old 7 (8)
+Last old edge at ``clk_core``                 Old 9 (10)
+Old input no longer busy                      Old 10 (11)
+First new edge at ``clk_core``                3rd (4th) new-clock rise after old 10 (11)
+``ports_quiet`` falls                         New 8
+Outputs may be high again                     From new 9
+============================================  ==========================================
+
+The counts are chosen as follows. The slice takes beats and credits up to old edge 9, and a
+neighbour built like the slice sends its last one at old edge 4, so the four edges before the
+switch leave four edges of margin. The slice reopens no earlier than the eleventh new-clock rise
+after old edge 10, while such a neighbour's clock runs again by the sixth, so the eight edges
+after the switch leave five edges of margin.
+
+9.8 Rule for the Neighbours
+---------------------------
+
+The transform engine and the decoder count edges as the slice does, from the change of
+``rate_sel``, on the same source clocks. Each neighbour must meet the rule below, which the slice
+relies on.
+
+====  ===================================================================================
+Item  Rule
+====  ===================================================================================
+1     Its own clock runs through old edge 5, so it takes the slice's last beat or credit.
+2     It launches its last beat or credit toward the slice at old edge 8 at the latest.
+3     It launches no beat or credit before the 4th new-clock rise after old edge 11.
+4     Its own clock runs again by the 11th new-clock rise after old edge 10.
+5     ``rate_sel`` holds its new value for at least 100 ns.
+====  ===================================================================================
+
+A neighbour that synchronizes ``rate_sel`` in two flops and runs the sequence of section 9.7 meets
+every item.
 
 10. Floorplan
 =============
