@@ -53,8 +53,8 @@ def alternating(sets):
 
 # Channel noise follows the noise variance of each block's own set unless a case fixes it
 CASES = {
-    "workload": dict(seed=101, items=[packet("medium", 24, 2), PILOT] + [DATA] * 16),
-    "narrow": dict(seed=102, items=[packet("tight", 100, 2), PILOT] + [DATA] * 6),
+    "workload": dict(seed=101, items=[packet("medium", 1500, 2), PILOT] + [DATA] * 16),
+    "narrow": dict(seed=102, items=[packet("tight", 2500, 2), PILOT] + [DATA] * 6),
     "pilots_params": dict(seed=103, items=alternating([
         ("mild", 20, 2),
         ("negative", 600, 2),
@@ -66,21 +66,21 @@ CASES = {
         ("negative", 40000, 2),
     ])),
     "passes_mixed": dict(seed=104, items=[
-        packet("mild", 32, 1), PILOT, DATA,
-        packet("mild", 32, 2), DATA, DATA,
-        packet("mild", 32, 1), DATA, DATA, DATA,
-        packet("mild", 32, 2), DATA,
-        packet("mild", 32, 1), DATA,
-        packet("mild", 32, 2), DATA, DATA,
+        packet("mild", 1200, 1), PILOT, DATA,
+        packet("mild", 1200, 2), DATA, DATA,
+        packet("mild", 1200, 1), DATA, DATA, DATA,
+        packet("mild", 1200, 2), DATA,
+        packet("mild", 1200, 1), DATA,
+        packet("mild", 1200, 2), DATA, DATA,
     ]),
-    "ends_odd": dict(seed=105, items=[packet("short", 64, 2), PILOT] + [DATA] * 5),
-    "ends_even": dict(seed=106, items=[packet("long", 300, 2), PILOT] + [DATA] * 4),
+    "ends_odd": dict(seed=105, items=[packet("short", 2000, 2), PILOT] + [DATA] * 5),
+    "ends_even": dict(seed=106, items=[packet("long", 3000, 2), PILOT] + [DATA] * 4),
     "short": dict(seed=107, noise=16, items=[PILOT, DATA, DATA]),
-    "no_pilot": dict(seed=108, items=[packet("mild", 24, 2), DATA, DATA, PILOT, DATA, DATA]),
+    "no_pilot": dict(seed=108, items=[packet("mild", 1500, 2), DATA, DATA, PILOT, DATA, DATA]),
     "reserved": dict(seed=109, reserved_bits=True, items=[
-        packet("medium", 24, 2), RESERVED, PILOT, DATA,
+        packet("medium", 1500, 2), RESERVED, PILOT, DATA,
         RESERVED, DATA, RESERVED, RESERVED,
-        packet("medium", 24, 1), DATA, RESERVED,
+        packet("medium", 1500, 1), DATA, RESERVED,
     ]),
 }
 

@@ -1,0 +1,76 @@
+// ============================================================================
+// recip_divider.sv  Pipelined reciprocal floor(2^32 / D), two bits a stage
+// ============================================================================
+
+module recip_divider (
+  input  logic        clk,
+  input  logic [22:0] divisor,
+  output logic [22:0] reciprocal
+);
+
+  // The divisor is at least 1024, so the quotient fits 23 bits and the
+  // first partial remainder is 2^32 >> 23 = 512. The divisor is
+  // registered, then twelve stages take two quotient bits each (one in
+  // the last), so the result appears 13 cycles after its divisor.
+  localparam int STAGES = 12;
+
+  logic [22:0] divisor_q;
+  logic [22:0] stage_divisor   [STAGES];
+  logic [22:0] stage_remainder [STAGES];
+  logic [22:0] stage_quotient  [STAGES];
+
+  // One restoring step: quotient bit and new remainder
+  function automatic logic [23:0] divide_step(input logic [22:0] remainder, input logic [22:0] divisor_value);
+    logic [23:0] difference;
+    difference = {remainder, 1'b0} - {1'b0, divisor_value};
+    if (difference[23]) begin
+      divide_step = {1'b0, remainder[21:0], 1'b0};
+    end else begin
+      divide_step = {1'b1, difference[22:0]};
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    divisor_q <= divisor;
+  end
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : pipeline
+
+    logic [22:0] divisor_in;
+    logic [22:0] remainder_in;
+    logic [22:0] quotient_in;
+    logic [23:0] high_step;
+    logic [23:0] low_step;
+
+    if (stage == 0) begin : first
+      assign divisor_in   = divisor_q;
+      assign remainder_in = 23'd512;
+      assign quotient_in  = 23'd0;
+    end else begin : later
+      assign divisor_in   = stage_divisor[stage-1];
+      assign remainder_in = stage_remainder[stage-1];
+      assign quotient_in  = stage_quotient[stage-1];
+    end
+
+    assign high_step = divide_step(remainder_in, divisor_in);
+    assign low_step  = divide_step(high_step[22:0], divisor_in);
+
+    if (stage < STAGES - 1) begin : pair
+      always_ff @(posedge clk) begin
+        stage_divisor[stage]   <= divisor_in;
+        stage_remainder[stage] <= low_step[22:0];
+        stage_quotient[stage]  <= {quotient_in[20:0], high_step[23], low_step[23]};
+      end
+    end else begin : single
+      always_ff @(posedge clk) begin
+        stage_quotient[stage] <= {quotient_in[21:0], high_step[23]};
+      end
+      assign stage_divisor[stage]   = divisor_in;
+      assign stage_remainder[stage] = high_step[22:0];
+    end
+
+  end
+
+  assign reciprocal = stage_quotient[STAGES-1];
+
+endmodule
