@@ -19,6 +19,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_or.sv",
     "rtl/clock_switch.sv",
+    "rtl/booth_sum.sv",
     "rtl/complex_mult.sv",
     "rtl/eq_store.sv",
     "rtl/ext_tx.sv",

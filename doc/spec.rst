@@ -316,6 +316,7 @@ Backward       fakeram7_256x32   2     beta_{n+1} of states 0-3 and 4-7
 A priori       fakeram7_256x32   4     Slot x rail: word w is a priori beat w (steps 2w, 2w+1)
 ============== ================= ===== ==================================================
 
+A weight is laid out like a bin, with its real part in the low 16 bits.
 Three equalized blocks are resident at once (slot A, slot B, and one filling). The forward and
 backward store widths are those of 8 states. A ``STATES`` value of 4 or 16 halves or doubles their
 macro count.

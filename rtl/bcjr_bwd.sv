@@ -15,6 +15,7 @@ module bcjr_bwd
   input  logic [3:0][1:0]              decisions,
   input  logic [STATES*8-1:0]          tails,
   input  slot_ctx_t [1:0]              ctx,
+  input  slot_ctx_t                    ctx_step,
   output logic                         store_wr_en,
   output logic [7:0]                   store_wr_addr,
   output logic [STATES*8-1:0]          store_wr_data,
@@ -38,7 +39,7 @@ module bcjr_bwd
   logic [STATES-1:0][11:0]    tail_sum4;
   logic signed [11:0]         decided_sum4;
 
-  assign ctx4    = ctx[op_in.slot];
+  assign ctx4    = ctx_step;
   assign coarse4 = 12'($signed(sample) >>> 4);
 
   for (genvar last = 0; last < 4; last++) begin : g_last

@@ -77,6 +77,7 @@ module bcjr_core
   logic [7:0]            tail_rd_addr;
   logic [STATES*8-1:0]   tail_rd_data;
   op_t                   op_fetched;
+  slot_ctx_t             ctx_fetched;
   logic [15:0]           sample_fwd;
   logic [15:0]           sample_bwd;
   logic [15:0]           apriori_fwd;
@@ -103,6 +104,7 @@ module bcjr_core
     .tail_rd_addr  (tail_rd_addr),
     .tail_rd_data  (tail_rd_data),
     .op_out        (op_fetched),
+    .ctx_out       (ctx_fetched),
     .sample_fwd    (sample_fwd),
     .sample_bwd    (sample_bwd),
     .apriori_fwd   (apriori_fwd),
@@ -164,6 +166,7 @@ module bcjr_core
     .decisions       (decisions),
     .tails           (tails),
     .ctx             (ctx),
+    .ctx_step        (ctx_fetched),
     .store_wr_en     (bwd_wr_en),
     .store_wr_addr   (bwd_wr_addr),
     .store_wr_data   (bwd_wr_data),

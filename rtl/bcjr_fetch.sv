@@ -25,6 +25,7 @@ module bcjr_fetch
   output logic [7:0]            tail_rd_addr,
   input  logic [STATES*8-1:0]   tail_rd_data,
   output op_t                   op_out,
+  output slot_ctx_t             ctx_out,
   output logic [15:0]           sample_fwd,
   output logic [15:0]           sample_bwd,
   output logic [15:0]           apriori_fwd,
@@ -242,7 +243,9 @@ module bcjr_fetch
     end
   end
 
+  // Context of the step, so that the backward tail sums start from registers
   always_ff @(posedge clk) begin
+    ctx_out     <= ctx[op3.slot];
     sample_fwd  <= sample_forward3;
     sample_bwd  <= sample_backward3;
     apriori_fwd <= apriori_forward3;

@@ -29,8 +29,9 @@ module chan_est
   // and the second brings the same bins back just as their reciprocal
   // leaves the divider, which saves carrying H through the divider. Bin k
   // of the first read is rotated at step k+2, its divisor is formed at
-  // step k+5 and its reciprocal is ready at step k+18. Word m is read
-  // again at step 2m+15, and its weights are written at step 2m+21.
+  // step k+5, and the divider's 13 cycles make its reciprocal ready at
+  // step k+18. Word m is read again at step 2m+15, and its weights are
+  // written at step 2m+21.
   localparam int RECIPROCAL_READY = 18;
   localparam int REREAD_DELAY     = RECIPROCAL_READY - 3;
   localparam int WRITE_DELAY      = RECIPROCAL_READY + 3;

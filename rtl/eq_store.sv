@@ -31,7 +31,9 @@ module eq_store (
       .rdata (eq_rd_data[index])
     );
 
-    no_collision : assert property (@(posedge clk) !(write_hit & eq_rd_ce[index]));
+    always_ff @(posedge clk) begin
+      no_collision : assert ((write_hit & eq_rd_ce[index]) !== 1'b1);
+    end
 
   end
 

@@ -186,6 +186,10 @@ module fde_apply
   end
 
   // Checks
-  grant_needs_request : assert property (@(posedge clk) disable iff (!core_rst_n) eq_alloc_grant |-> eq_alloc_req);
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      grant_needs_request : assert (!eq_alloc_grant || eq_alloc_req);
+    end
+  end
 
 endmodule

@@ -11,7 +11,7 @@ package flint_pkg;
     logic [5:0][7:0]  taps;
   } param_set_t;
 
-  localparam param_set_t PARAM_RESET = '{two_pass: 1'b1, noise_var: 16'd4096, taps: {8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd64}};
+  localparam param_set_t PARAM_RESET = {1'b1, 16'd4096, 48'd64};
 
   // Spectrum header types
   localparam logic [1:0] HDR_DATA      = 2'd0;

@@ -15,8 +15,8 @@ module recip_divider (
   localparam int STAGES = 12;
 
   logic [22:0] divisor_q;
-  logic [22:0] stage_divisor   [STAGES];
-  logic [22:0] stage_remainder [STAGES];
+  logic [22:0] stage_divisor   [STAGES-1];
+  logic [22:0] stage_remainder [STAGES-1];
   logic [22:0] stage_quotient  [STAGES];
 
   // One restoring step: quotient bit and new remainder
@@ -65,8 +65,6 @@ module recip_divider (
       always_ff @(posedge clk) begin
         stage_quotient[stage] <= {quotient_in[21:0], high_step[23]};
       end
-      assign stage_divisor[stage]   = divisor_in;
-      assign stage_remainder[stage] = high_step[22:0];
     end
 
   end

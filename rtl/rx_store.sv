@@ -55,10 +55,14 @@ module rx_store (
       .rdata (macro_rd_data[buffer])
     );
 
-    no_collision : assert property (@(posedge clk) !(write_hit & read_hit));
+    always_ff @(posedge clk) begin
+      no_collision : assert ((write_hit & read_hit) !== 1'b1);
+    end
 
   end
 
-  one_reader : assert property (@(posedge clk) !(est_rd_en & apply_rd_en));
+  always_ff @(posedge clk) begin
+    one_reader : assert ((est_rd_en & apply_rd_en) !== 1'b1);
+  end
 
 endmodule

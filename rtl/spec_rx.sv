@@ -206,7 +206,11 @@ module spec_rx
   assign head_params   = buffer_params[head_pointer];
 
   // Checks
-  done_needs_head : assert property (@(posedge clk) disable iff (!core_rst_n) head_done |-> head_valid);
-  one_consumer    : assert property (@(posedge clk) disable iff (!core_rst_n) !(est_head_done & apply_head_done));
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      done_needs_head : assert (!head_done || head_valid);
+      one_consumer    : assert (!(est_head_done && apply_head_done));
+    end
+  end
 
 endmodule

@@ -149,6 +149,10 @@ module time_rx (
   end
 
   // Checks
-  no_overflow : assert property (@(posedge clk) disable iff (!core_rst_n) eq_alloc_grant |-> (granted_count != 2'd3) || block_end);
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      no_overflow : assert (!eq_alloc_grant || granted_count != 2'd3 || block_end);
+    end
+  end
 
 endmodule

@@ -23,6 +23,8 @@ module wgt_store (
     .rdata (rd_data)
   );
 
-  no_collision : assert property (@(posedge clk) !(wr_en & rd_en));
+  always_ff @(posedge clk) begin
+    no_collision : assert ((wr_en & rd_en) !== 1'b1);
+  end
 
 endmodule
