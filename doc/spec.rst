@@ -18,8 +18,9 @@ Because the FTN packing leaves real-valued intersymbol interference (ISI), the I
 detected separately as four-level (PAM-4) sequences by a reduced-state max-log BCJR. Its
 extrinsic values go to the decoder, and a second pass uses the decoder's a priori values.
 
-The slice is one flat level, ``flint_det``, in ASAP7 at 800 MHz. It holds 19 single-port SRAM
-macros and about 52,000 standard cells as placed. Two blocks are detected at once, interleaved
+The slice is one flat level, ``flint_det``, in ASAP7 at 800 MHz. It holds 16 single-port SRAM
+macros. The specification's planned size is about 52,000 standard cells as placed; section 2.1
+gives the trellis size chosen from trial synthesis. Two blocks are detected at once, interleaved
 cycle by cycle, which gives one block per 2,200 cycles. Each block carries 448 data symbols of
 4 bits after its 64-symbol unique word, so sixteen slices carry ::
 
@@ -32,29 +33,52 @@ the clocking and the floorplan.
 2. Units
 ========
 
-The units are listed below in data-flow order, with the cell estimate at 8 trellis states.
+The units are listed below in data-flow order, with their cells at trial synthesis (4 trellis
+states, SS corner, before scan and repair) from runs/synth_states.rst.
 
 ============== ============================================================= ================== =======
 Unit           Function                                                      Rate               Cells
 ============== ============================================================= ================== =======
-spec_rx        Skid buffer, header and parameter parser, received-spectrum   1 beat/cycle       1,500
+spec_rx        Skid buffer, header and parameter parser, received-spectrum   1 beat/cycle       1,588
                writes, dispatch in arrival order
-chan_est       Per-bin channel estimate from a pilot block, MMSE weight      1 bin/cycle        8,000
+chan_est       Per-bin channel estimate from a pilot block, MMSE weight      1 bin/cycle        14,773
                with a pipelined reciprocal
-fde_apply      Two complex weight multiplies, spectrum output                2 bins/cycle       5,000
-time_rx        Rounds time samples to 16 bits, writes equalized halves       1 sample/cycle     1,000
-bcjr_ctrl      Slot, rail and pass schedule, store addressing, stalls,                          2,000
-               parameter sets, equalized-buffer pool
-bcjr_fwd       Forward branch metrics with per-survivor tails, two-cycle     1 step/2 cycles    10,000
+fde_apply      Two complex weight multiplies, spectrum output                2 bins/cycle       12,454
+time_rx        Rounds time samples to 16 bits, writes equalized halves       1 sample/cycle     526
+bcjr_ctrl      Slot, rail and pass schedule, stalls, parameter sets,                            3,351
+               equalized-buffer pool
+bcjr_fetch     Sample, a priori and tail reads, hard-decision window                            3,844
+bcjr_fwd       Forward branch metrics with per-survivor tails, two-cycle     1 step/2 cycles    16,271
                add-compare-select (ACS)                                      per slot
-bcjr_bwd       Backward recursion, same structure                            1 step/2 cycles    10,000
+bcjr_bwd       Backward recursion, same structure                            1 step/2 cycles    15,319
                                                                              per slot
-bcjr_llr (x2)  alpha + gamma + beta sums, four min trees, extrinsic          1 step/2 cycles    2 x 5,000
-apr_rx         A priori input, credit return                                 1 beat/cycle       500
-ext_tx         Extrinsic FIFO and credit counter                             1 beat/cycle       1,500
-clock_switch   Rate mux, test mux, synchronizers, reset synchronizers,                          200
+bcjr_llr (x2)  alpha + gamma + beta sums, four min trees, extrinsic          1 step/2 cycles    6,321
+apr_rx         A priori input, credit return                                 1 beat/cycle       254
+ext_tx         Extrinsic FIFO and credit counter                             1 beat/cycle       3,977
+Stores         Wrappers of the 16 macros                                                        1,014
+clock_switch   Rate mux, test mux, synchronizers, reset synchronizers,                          102
                port quiet sequence
 ============== ============================================================= ================== =======
+
+2.1 Trellis size
+----------------
+
+The trellis size moves the cell count most, and the specification accepts 4 to 16 states after
+trial synthesis. The detector alone was mapped at each size with a quick LVT mapping, and the
+whole slice with the project's synthesis at 4 and 8 states, as listed below (runs/synth_states.rst).
+
+======= ================= ================ ================ ========
+States  Detector cells    Slice cells      Slice area um2   Macros
+======= ================= ================ ================ ========
+4       46,982            79,622           16,224           16
+8       75,626            114,800          21,409           19
+16      130,974           not run          not run          25
+======= ================= ================ ================ ========
+
+Even 4 states stay above the planned 52,000 cells, because each recursion needs one 8-bit squarer
+and cap for each of its 4 x S branches, about 450 cells a branch. Four states come nearest the
+plan, so ``STATES`` is 4. The detector then covers x[n-1] by its state and x[n-2] to x[n-5] by the
+survivor tails, and the metric stores shrink from six macros to three.
 
 3. Front-end arithmetic
 =======================
@@ -146,7 +170,7 @@ So b0 = c[1] and b1 = c[1] xor c[0]. The taps h0 to h5 (8 bits, signed) give the
 
     y = 16 * (h0*x[n] + h1*x[n-1] + h2*x[n-2] + h3*x[n-3] + h4*x[n-4] + h5*x[n-5]).
 
-The trellis has S = 2^k states, set by the parameter ``STATES`` (4, 8 or 16; the design uses 8).
+The trellis has S = 2^k states, set by the parameter ``STATES`` (4, 8 or 16; the design uses 4, see section 2.1).
 The state before step n holds the code of x[n-1] in bits [k-1:k-2] and, for 8 states, the sign
 bit c[1] of x[n-2] in bit 0, or, for 16 states, the whole code of x[n-2] in bits [1:0]. Every
 state also carries a tail of four codes t2, t3, t4, t5 for x[n-2] to x[n-5] (8 bits, t2 in bits
@@ -299,7 +323,7 @@ it.
 6. Memories
 ===========
 
-The 19 macros are the kit's fakeram views, each behind a wrapper of its own. Every macro has one
+The 16 macros are the kit's fakeram views, each behind a wrapper of its own. Every macro has one
 port, and a read gives the old word in the next cycle. Readers use the read data only in the cycle
 after a read with the chip enable high.
 
@@ -310,16 +334,16 @@ Received       fakeram_256x64    2     Beat m of a block: bins 2m and 2m+1
 Weights        fakeram_256x64    1     Word m: weights of bins 2m ([31:0]) and 2m+1
 Equalized      fakeram7_128x64   6     Buffer b, half h, word w: samples 256h + 2w and
                                        256h + 2w + 1, each I [15:0] and Q [31:16]
-Forward        fakeram7_256x32   4     alpha of states 0-3, alpha 4-7, tails 0-3,
-                                       tails 4-7, 8 bits each, state 0 lowest
-Backward       fakeram7_256x32   2     beta_{n+1} of states 0-3 and 4-7
+Forward        fakeram7_256x32   2     alpha of states 0-3, tails of states 0-3,
+                                       8 bits each, state 0 lowest
+Backward       fakeram7_256x32   1     beta_{n+1} of states 0-3
 A priori       fakeram7_256x32   4     Slot x rail: word w is a priori beat w (steps 2w, 2w+1)
 ============== ================= ===== ==================================================
 
 A weight is laid out like a bin, with its real part in the low 16 bits.
 Three equalized blocks are resident at once (slot A, slot B, and one filling). The forward and
-backward store widths are those of 8 states. A ``STATES`` value of 4 or 16 halves or doubles their
-macro count.
+backward store widths are those of 4 states. Each doubling of ``STATES`` doubles their macro
+count (6 at 8 states, 12 at 16).
 
 7. Parameter sets
 =================

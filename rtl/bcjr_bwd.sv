@@ -5,7 +5,7 @@
 module bcjr_bwd
   import bcjr_pkg::*;
 #(
-  parameter int STATES = 8
+  parameter int STATES = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -27,7 +27,7 @@ module bcjr_bwd
   output logic [STATES-1:0][3:0][8:0]  llr_metric
 );
 
-  localparam int K = $clog2(STATES);
+  localparam int ORDER = $clog2(STATES);
 
   // ==========================================================================
   // Tail stage: tail sums per state and expected-sample offsets
@@ -113,7 +113,7 @@ module bcjr_bwd
   for (genvar state = 0; state < STATES; state++) begin : g_square
     for (genvar code = 0; code < 4; code++) begin : g_branch
       logic signed [14:0] error;
-      assign error = 15'($signed(offset5[state >> (K - 2)][code])) - 15'($signed({tail_sum5[state], 1'b0}));
+      assign error = 15'($signed(offset5[state >> (ORDER - 2)][code])) - 15'($signed({tail_sum5[state], 1'b0}));
       branch_square u_square (
         .error    (error),
         .low_zero (low_zero5),
@@ -229,7 +229,7 @@ module bcjr_bwd
     logic [8:0] best;
 
     for (genvar code = 0; code < 4; code++) begin : g_branch
-      localparam int NEXT = (code << (K - 2)) | (state >> 2);
+      localparam int NEXT = (code << (ORDER - 2)) | (state >> 2);
       assign path[state][code] = {1'b0, metric7[state][code]} + {1'b0, beta_norm7[NEXT]};
     end
 

@@ -6,7 +6,7 @@ module bcjr_core
   import flint_pkg::*;
   import bcjr_pkg::*;
 #(
-  parameter int STATES = 8
+  parameter int STATES = 4
 ) (
   input  logic              clk,
   input  logic              core_rst_n,

@@ -297,13 +297,18 @@ module bcjr_ctrl
   // ==========================================================================
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_ctx
+    logic [5:0][7:0]    taps;
+    logic [15:0]        noise_var;
     logic signed [12:0] tap_total;
     logic [2:0]         shift;
+
+    assign taps      = slot_params[slot].taps;
+    assign noise_var = slot_params[slot].noise_var;
 
     always_comb begin
       tap_total = '0;
       for (int tap = 0; tap < 6; tap++) begin
-        tap_total = tap_total + 13'($signed(slot_params[slot].taps[tap]));
+        tap_total = tap_total + 13'($signed(taps[tap]));
       end
     end
 
@@ -311,7 +316,7 @@ module bcjr_ctrl
     always_comb begin
       shift = 3'd0;
       for (int bit_index = 5; bit_index < 16; bit_index++) begin
-        if (slot_params[slot].noise_var[bit_index]) begin
+        if (noise_var[bit_index]) begin
           shift = (bit_index >= 11) ? 3'd7 : 3'(bit_index - 4);
         end
       end
@@ -321,9 +326,12 @@ module bcjr_ctrl
       ctx[slot].buffer <= slot_buffer[slot];
       ctx[slot].shift  <= shift;
       ctx[slot].base   <= 13'(tap_total * 3);
-      ctx[slot].taps   <= slot_params[slot].taps;
-      for (int tap = 0; tap < 6; tap++) begin
-        ctx[slot].triple[tap] <= 10'($signed(slot_params[slot].taps[tap]) * 3);
+      ctx[slot].taps   <= taps;
+    end
+
+    for (genvar tap = 0; tap < 6; tap++) begin : g_triple
+      always_ff @(posedge clk) begin
+        ctx[slot].triple[tap] <= 10'($signed(taps[tap]) * 3);
       end
     end
   end

@@ -5,7 +5,7 @@
 module bcjr_fetch
   import bcjr_pkg::*;
 #(
-  parameter int STATES = 8
+  parameter int STATES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

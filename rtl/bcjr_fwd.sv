@@ -5,7 +5,7 @@
 module bcjr_fwd
   import bcjr_pkg::*;
 #(
-  parameter int STATES = 8
+  parameter int STATES = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -25,7 +25,7 @@ module bcjr_fwd
   output logic [3:0][7:0]              llr_offset
 );
 
-  localparam int K = $clog2(STATES);
+  localparam int ORDER = $clog2(STATES);
 
   // ==========================================================================
   // Sample stage: expected-sample offsets, costs, cap thresholds
@@ -119,14 +119,13 @@ module bcjr_fwd
   );
 
   for (genvar state = 0; state < STATES; state++) begin : g_stage1
-    logic [1:0]         last_code;
-    logic signed [11:0] sum_next;
+    localparam logic [1:0] LAST = 2'(state >> (ORDER - 2));
 
-    assign last_code = 2'(state >> (K - 2));
+    logic signed [11:0] sum_next;
 
     for (genvar code = 0; code < 4; code++) begin : g_branch
       logic signed [14:0] error;
-      assign error = 15'($signed(offset6[last_code][code])) - 15'($signed({tail_sum[state], 1'b0}));
+      assign error = 15'($signed(offset6[LAST][code])) - 15'($signed({tail_sum[state], 1'b0}));
       branch_square u_square (
         .error    (error),
         .low_zero (low_zero6),
@@ -138,7 +137,7 @@ module bcjr_fwd
     assign alpha_norm1[state] = alpha[state] - alpha_min1;
 
     // Tail sum of the survivor that leaves this state: h2 * a(p) + h3 * t2 + h4 * t3 + h5 * t4
-    assign sum_next = 12'(tap_code(ctx6.taps[2], ctx6.triple[2], last_code))
+    assign sum_next = 12'(tap_code(ctx6.taps[2], ctx6.triple[2], LAST))
                     + 12'(tap_code(ctx6.taps[3], ctx6.triple[3], tail[state][1:0]))
                     + 12'(tap_code(ctx6.taps[4], ctx6.triple[4], tail[state][3:2]))
                     + 12'(tap_code(ctx6.taps[5], ctx6.triple[5], tail[state][5:4]));
@@ -212,16 +211,21 @@ module bcjr_fwd
 
   for (genvar state = 0; state < STATES; state++) begin : g_select
     localparam int GROUP = state % (STATES / 4);
-    localparam int CODE  = state >> (K - 2);
+    localparam int CODE  = state >> (ORDER - 2);
 
-    logic [3:0][8:0] candidate;
-    logic [5:0]      not_above;
+    logic [3:0][8:0]  candidate;
+    logic [3:0][7:0]  candidate_tail;
+    logic [3:0][11:0] candidate_sum;
+    logic [5:0]       not_above;
     logic [3:0]      pick;
     logic [8:0]      best;
     logic [9:0]      total;
 
     for (genvar j = 0; j < 4; j++) begin : g_candidate
-      assign candidate[j] = path[(GROUP << 2) | j][CODE];
+      localparam int PREDECESSOR = (GROUP << 2) | j;
+      assign candidate[j]      = path[PREDECESSOR][CODE];
+      assign candidate_tail[j] = {tail7[PREDECESSOR][5:0], 2'(PREDECESSOR >> (ORDER - 2))};
+      assign candidate_sum[j]  = tail_sum_next7[PREDECESSOR];
     end
 
     // Lowest predecessor index wins a tie
@@ -242,8 +246,8 @@ module bcjr_fwd
       tail_sum_next[state] = '0;
       for (int j = 0; j < 4; j++) begin
         best                 = best | ({9{pick[j]}} & candidate[j]);
-        tail_next[state]     = tail_next[state] | ({8{pick[j]}} & {tail7[(GROUP << 2) | j][5:0], 2'(((GROUP << 2) | j) >> (K - 2))});
-        tail_sum_next[state] = tail_sum_next[state] | ({12{pick[j]}} & tail_sum_next7[(GROUP << 2) | j]);
+        tail_next[state]     = tail_next[state] | ({8{pick[j]}} & candidate_tail[j]);
+        tail_sum_next[state] = tail_sum_next[state] | ({12{pick[j]}} & candidate_sum[j]);
       end
     end
 

@@ -5,7 +5,7 @@
 module bcjr_llr
   import bcjr_pkg::*;
 #(
-  parameter int STATES  = 8,
+  parameter int STATES  = 4,
   parameter bit FORWARD = 1'b1
 ) (
   input  logic                         clk,
@@ -23,7 +23,7 @@ module bcjr_llr
   output logic [7:0]                   extrinsic1
 );
 
-  localparam int K     = $clog2(STATES);
+  localparam int ORDER = $clog2(STATES);
   localparam int FIRST = (STATES >= 4) ? STATES / 4 : 1;
 
   // ==========================================================================
@@ -73,7 +73,7 @@ module bcjr_llr
 
   for (genvar code = 0; code < 4; code++) begin : g_code
     for (genvar state = 0; state < STATES; state++) begin : g_state
-      localparam int NEXT    = (code << (K - 2)) | (state >> 2);
+      localparam int NEXT    = (code << (ORDER - 2)) | (state >> 2);
       localparam int PARTNER = FORWARD ? NEXT : state;
       assign sum1[code][state] = {1'b0, metric0[state][code]} + {2'd0, partner0[PARTNER]};
     end

@@ -22,17 +22,17 @@ module ext_tx
   output logic [1:0]   request_index
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   // ==========================================================================
   // FIFO
   // ==========================================================================
 
   logic [DEPTH-1:0][42:0]  entry;
-  logic [PW-1:0]           write_ptr;
-  logic [PW-1:0]           read_ptr;
-  logic [PW:0]             count;
-  logic [PW:0]             committed;
+  logic [POINTER_WIDTH-1:0]           write_ptr;
+  logic [POINTER_WIDTH-1:0]           read_ptr;
+  logic [POINTER_WIDTH:0]             count;
+  logic [POINTER_WIDTH:0]             committed;
   logic [42:0]             head;
   logic                    send;
   logic [4:0]              credits;
@@ -59,7 +59,7 @@ module ext_tx
       if (send) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (PW + 1)'(push) - (PW + 1)'(send);
+      count <= count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(send);
     end
   end
 
@@ -68,11 +68,11 @@ module ext_tx
     if (!rst_n) begin
       committed <= '0;
     end else begin
-      committed <= committed + (PW + 1)'(reserve) - (PW + 1)'(send);
+      committed <= committed + (POINTER_WIDTH + 1)'(reserve) - (POINTER_WIDTH + 1)'(send);
     end
   end
 
-  assign room = committed < (PW + 1)'(DEPTH);
+  assign room = committed < (POINTER_WIDTH + 1)'(DEPTH);
 
   // ==========================================================================
   // Port registers and credits

@@ -5,7 +5,7 @@
 module flint_det
   import flint_pkg::*;
 #(
-  parameter int STATES = 8
+  parameter int STATES = 4
 ) (
   // Transform engine, west edge
   input  logic [63:0] xf_spec_in_data,

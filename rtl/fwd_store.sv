@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fwd_store #(
-  parameter int STATES = 8
+  parameter int STATES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -236,7 +236,7 @@ def write_case(directory, name, spec_in, time_in, apr_in, result):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--states", type=int, default=8)
+    parser.add_argument("--states", type=int, default=4)
     parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
