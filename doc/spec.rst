@@ -449,8 +449,8 @@ Narrow to wide    4.5 ns               7.0 ns               3.5 ns
 9.3 Clock Gating and Scan Enable
 --------------------------------
 
-Clock gates inside the units use ``clock_gate``, whose test pin takes ``scan_en``, so every gated
-register shifts. The four gates of the two multiplexers have their test pins tied low. A high
+The units have no clock gates of their own. A unit clock gate must use ``clock_gate`` with its test
+pin on ``scan_en``, so that every gated register shifts. The four gates of the two multiplexers have their test pins tied low. A high
 ``scan_en`` therefore never opens a multiplexer input, and ``clk_core`` shows only the clock that
 ``test_mode`` and ``rate_now`` select. ``rate_now`` holds while ``scan_en`` is high, so shifted
 data never moves the rate multiplexer.
@@ -517,7 +517,9 @@ First ``clk_core`` edge                     7 (8)               5 (6)
 First ``clk_core`` edge out of reset        9 (10)              7 (8)
 ==========================================  ==================  ==============
 
-A port can take its first transfer at the first ``clk_core`` edge out of reset.
+The ready, valid and credit outputs leave their clear at ``core_rst_n``'s release and can rise at
+the first ``clk_core`` edge out of reset, so a port takes its first transfer one edge later
+(``clk_core`` edge 4, source edge 10 in the functional modes).
 
 9.6 Minimum Reset Length
 ------------------------
