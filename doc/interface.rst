@@ -46,7 +46,10 @@ scan_out            out   16     South    Scan chain outputs
 =============
 
 A valid/ready port transfers one beat at each rising ``clk_core`` edge at which both are high. The
-sender keeps a beat and its valid until it is taken. The slice may lower ready at any time.
+sender keeps a beat and its valid until it is taken. The slice may lower ready at any time. The
+slice's own valid outputs are the one exception: while the ports are quiet around a rate change
+(Flint-DET Slice Specification, section 9.7) valid is low, and the same beat is offered again
+afterwards.
 
 A credit port has no ready. The sender of beats holds credits and sends a beat only with a
 credit in hand. The receiver returns one credit for each beat that it has consumed, by holding
