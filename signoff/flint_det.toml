@@ -10,7 +10,7 @@ design  = "design.json"
 # ============================================================================
 
 [files]
-synth = "build/flint_det/synth.v"
+synth = "build/flint_det/1_synth.v"
 odb   = "build/flint_det/final.odb"
 gds   = "build/flint_det/final.gds"
 

@@ -1,0 +1,61 @@
+# ============================================================================
+# backend.mk  Clock tree, routing and final views after placement
+# ============================================================================
+
+# Included by the Makefile, whose stage rule, variables and detail_place
+# stage it builds on.
+
+BACKEND_COMMON := $(FLOW_COMMON) $(CONSTRAINTS)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk and register tree first, then timing repair in each mode, each
+# pass in a session of its own
+$(eval $(call stage,cts_tree,detail_place,flow/cts.tcl $(BACKEND_COMMON),tree,$(BUILD_DIR)/7_cts_tree.odb,PASS=tree $(OPENROAD) flow/cts.tcl))
+$(eval $(call stage,cts_wide,cts_tree,flow/cts.tcl $(BACKEND_COMMON),wide,$(BUILD_DIR)/7_cts_wide.odb,PASS=wide $(OPENROAD) flow/cts.tcl))
+$(eval $(call stage,cts_narrow,cts_wide,flow/cts.tcl $(BACKEND_COMMON),narrow,$(BUILD_DIR)/7_cts_narrow.odb,PASS=narrow $(OPENROAD) flow/cts.tcl))
+$(eval $(call stage,cts,cts_narrow,flow/cts.tcl $(BACKEND_COMMON),shift,$(BUILD_DIR)/7_cts.odb,PASS=shift $(OPENROAD) flow/cts.tcl))
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(eval $(call stage,global_route,cts,flow/route.tcl $(BACKEND_COMMON),global,$(BUILD_DIR)/8_global_route.odb,PASS=global $(OPENROAD) flow/route.tcl))
+$(eval $(call stage,detail_route,global_route,flow/route.tcl $(BACKEND_COMMON),detail,$(BUILD_DIR)/8_route.odb,PASS=detail $(OPENROAD) flow/route.tcl))
+
+# ============================================================================
+# Final views and reports
+# ============================================================================
+
+$(eval $(call stage,finish,detail_route,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
+
+# $(1) mode
+define final_timing
+$(eval $(call stage,timing-final-$(1),finish,flow/finish.tcl $(BACKEND_COMMON),report $(1),$(BUILD_DIR)/final_$(1).json,PASS=report MODE=$(1) $(OPENROAD) flow/finish.tcl))
+endef
+$(foreach mode,$(MODES),$(eval $(call final_timing,$(mode))))
+
+# ============================================================================
+# Targets the sign-off command does not measure
+# ============================================================================
+
+.PHONY: clock-targets-cts clock-targets-final cell-mix route final
+
+clock-targets-cts: cts
+	CLOCK_DB=$(BUILD_DIR)/7_cts.odb $(OPENROAD) scripts/clock_targets.tcl
+
+clock-targets-final: finish
+	CLOCK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_targets.tcl
+
+cell-mix: finish
+	$(OPENROAD) -python scripts/cell_mix.py $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/final.odb
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+route: detail_route clock-targets-cts
+
+final: finish $(foreach mode,$(MODES),timing-final-$(mode)) clock-targets-final cell-mix

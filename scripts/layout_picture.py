@@ -1,0 +1,36 @@
+# ============================================================================
+# layout_picture.py  PNG of a placed or routed database
+# ============================================================================
+#
+# Run with: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE.def -rd png=FILE.png
+# The DEF is written by OpenROAD from the database; the LEF views come from the kit.
+
+import glob
+import os
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
+lefs += [os.path.join(platform, name + ".lef") for name in ("fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32")]
+
+# DEF with LEF views
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.macro_resolution_mode = 1
+layout = pya.Layout()
+layout.read(def_file, options)
+
+# View
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.create_layout(False)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).set_cell(layout.top_cell().cell_index())
+view.max_hier()
+view.add_missing_layers()
+view.zoom_fit()
+view.save_image(png, 900, 620)
