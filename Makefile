@@ -118,7 +118,7 @@ system-tests:
 # global placement with its floorplan check, and the early sign-off run on
 # the placed database
 ci: model-tests clock-tests system-tests ci-place
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
 
 # The full rebuild and sign-off, outside CI

@@ -17,14 +17,14 @@ Slice Architecture, and S1 to S5 from a second review of the same plan.
 ==== ===================================================== ======== =========================================== ==========================================
 ID   Failing case                                          Severity Fix or reason for none                      Covered by
 ==== ===================================================== ======== =========================================== ==========================================
-R1   rst_n stops clk_core, so synchronously reset port     High     Ready, valid and credit outputs and both    Bench run reset_mid; four-state
-     flops keep ready and credit high during reset                  credit counters are cleared by the          simulation of the top
+R1   rst_n stops clk_core, so synchronously reset port     High     Ready, valid and credit outputs and both    Bench run reset_mid; tests/system
+     flops keep ready and credit high during reset                  credit counters are cleared by the          resets and four-state run
                                                                     asynchronous assertion of core_rst_n
-R2   A rate switch under traffic leaves the ports live     High     Port quiet sequence in clock_switch and a   Rate-switch simulation: ten switches,
+R2   A rate switch under traffic leaves the ports live     High     Port quiet sequence in clock_switch and a   tests/system rate switch: ten switches,
      across the clock gap                                           stated rule for the neighbours (spec 9)     bit-exact, nothing transferred while quiet
 R3   A global stall on a missing next block strands the    High     An empty slot runs empty rail-passes in     Bench runs ends_odd and ends_even
      last block of a burst                                          phase; only a busy slot's needs stall
-R4   A core-only reset loses framing and credit state      Medium   rst_n, shared with both neighbours, is the  Reset simulations at minimum length,
+R4   A core-only reset loses framing and credit state      Medium   rst_n, shared with both neighbours, is the  tests/system resets at 1 ns,
                                                                     only reset; spec 9 gives each domain's      alone and together, random start, each
                                                                     behaviour                                   cycle of a rate switch
 R5   In-place store sharing reads the other slot's new     High     Every store write lags its step by one      Store-sharing assertion in the RTL;
@@ -38,9 +38,9 @@ R8   One parameter set served up to four blocks in flight  Medium   Each block c
                                                                     header (spec 7)
 R9   The extrinsic tag did not say whether a priori        Medium   The tag carries the request bit             Bench run passes_mixed
      values are wanted
-R10  The north macro row did not fit                       High     128x64 macros stacked in pairs; the north   Floorplan check script; placed run
+R10  The north macro row did not fit                       High     128x64 macros stacked in pairs; the north   scripts/check_floorplan.py; placed run
                                                                     row holds RX0, RX1, WGT and three stacks
-R11  The insertion budget left out the muxes' delay and    High     333 ps before derating: 105 ps for the      Clock-target script on the tree and
+R11  The insertion budget left out the muxes' delay and    High     333 ps before derating: 105 ps for the      scripts/clock_targets.tcl on the tree and
      OCV                                                            muxes, 208 ps for trunk and tree            routed databases, both functional modes
 R12  The decoder output port misses 437 ps if insertion    Rejected Budgets count from the mean arrival, so     Sign-off timing of the dec ports in wide
      delay counts                                          in part  insertion cancels; east port registers      and narrow at SS
@@ -48,7 +48,7 @@ R12  The decoder output port misses 437 ps if insertion    Rejected Budgets coun
 R13  The block takes the whole IR-drop budget              Rejected The 3% is this block's figure, measured     Sign-off ir with the feed points of the
                                                                     from where the modem top's grid meets the   M8 and M9 mesh as sources
                                                                     M8 and M9 mesh
-S1   scan_en on the mux clock gates' test pins ORs every   High     The four mux gates have their test pins     Clock-switch simulation in shift with
+S1   scan_en on the mux clock gates' test pins ORs every   High     The four mux gates have their test pins     tests/clock shift run with
      clock into clk_core during shift                               tied low; scan_en drives only gates after   both functional clocks running; scan
                                                                     the test mux                                shift simulation
 S2   Without a slot in the extrinsic tag, mixed pass       High     The tag carries the slot; bit 7 of the      Bench run passes_mixed
