@@ -604,4 +604,228 @@ every item.
 10. Floorplan
 =============
 
-Written with the floorplan (see below).
+The slice is one flat block. Its outline, macro rows, pins and clock entry are laid out by
+``flow/floorplan.tcl`` and its power grid by ``flow/pdn.tcl``, both of which find the macros,
+ports and clock cells by query. The figures below are those of the current netlist at 4 trellis
+states, with 79,606 standard cells and 16 macros.
+
+10.1 Outline
+------------
+
+The core is sized for a starting utilization of 53% in a 3:2 rectangle, counting the standard
+cells of the synthesized netlist and the macros. The areas that the floorplan stage reads from the
+netlist are listed below.
+
+==========================  ============
+Item                        Area (um2)
+==========================  ============
+Standard cells              9,688.4
+Macros (16)                 6,731.5
+Cells and macros            16,419.9
+Core for 53%                30,980.9
+==========================  ============
+
+The core sits inside the die by 2.16 um on every side, which is eight rows and the grid that the
+rows and the M4 tracks share. For a die height H the core is (1.5 H - 4.32) x (H - 4.32) um, which
+reaches the target at H = 147.32 um. The height is taken in steps of 0.54 um (two rows), so that
+the width 1.5 H is a whole number of 0.054 um sites. Of the two nearest heights, 146.88 um would give
+53.32% and 147.42 um gives 52.92%, so the larger one is used. The outline is listed below.
+
+==========================  =====================  =========================
+Dimension                   Die                    Core
+==========================  =====================  =========================
+Width x height (um)         221.13 x 147.42        216.81 x 143.10
+Area (um2)                  32,599.0               31,025.5
+Rows                                               530 rows of 4,015 sites
+Starting utilization                               52.92%
+==========================  =====================  =========================
+
+The floorplan check holds the starting utilization to 53% within half a point.
+
+10.2 Macro Rows
+---------------
+
+The macros stand in two rows in data-flow order from west to east. The north row holds the front
+end's stores (received spectra, weights, equalized halves) along the core's north edge, and the
+south row holds the detector's stores (forward, backward, a priori) on the core's south edge,
+so the units that use them fill the 57 um band between the rows. Every fakeram has its signal pins
+on its west edge in M4, so a macro is mirrored about its vertical axis (MY) but never turned. Macros
+stand in pairs back to back. The west macro of a pair is mirrored, so both pin edges face one
+channel of 10.04 um (186 sites), which holds the hold buffers of the macro inputs and the wiring to
+the unit served. The six 128x64 macros stand in three stacks of two (43.2 um high).
+
+The slots are listed below from west to east. Coordinates are in um from the die's lower left
+corner. The 42 um macros of the north row span y = 101.52 to 143.52 um, its stacks y = 101.52 to
+144.72 um, and the south row spans y = 2.16 to 44.16 um.
+
+=====  ==================================  =================  ===========  =======
+Row    Slot                                x (um)             Orientation  Channel
+=====  ==================================  =================  ===========  =======
+North  RX0, received spectra (256x64)      17.28 to 34.00     MY           N1
+North  RX1, received spectra (256x64)      44.06 to 60.78     R0           N1
+North  WGT, weights (256x64)               60.80 to 77.52     MY           N2
+North  EQ0 and EQ1, equalized (128x64)     87.59 to 104.31    R0           N2
+North  EQ2 and EQ3, equalized (128x64)     104.33 to 121.05   MY           N3
+North  EQ4 and EQ5, equalized (128x64)     131.11 to 147.83   R0           N3
+South  FWD0, forward store (256x32)        54.00 to 62.36     MY           S1
+South  FWD1, forward store (256x32)        72.41 to 80.77     R0           S1
+South  BWD0, backward store (256x32)       80.78 to 89.14     MY           S2
+South  APR0, a priori (256x32)             120.96 to 129.32   MY           S3
+South  APR1, a priori (256x32)             139.37 to 147.73   R0           S3
+South  APR2, a priori (256x32)             147.74 to 156.10   MY           S4
+South  APR3, a priori (256x32)             166.16 to 174.52   R0           S4
+=====  ==================================  =================  ===========  =======
+
+At 4 states the backward store is one macro, so it stands alone. Its pins face east, into its own
+channel next to the clock entry gap. The pin channels are listed below.
+
+=======  ===================  ==============================
+Channel  x (um)               Pins that face it
+=======  ===================  ==============================
+N1       34.00 to 44.06       RX0, RX1
+N2       77.52 to 87.59       WGT, EQ0 and EQ1
+N3       121.05 to 131.11     EQ2 and EQ3, EQ4 and EQ5
+S1       62.36 to 72.41       FWD0, FWD1
+S2       89.14 to 99.19       BWD0
+S3       129.32 to 139.37     APR0, APR1
+S4       156.10 to 166.16     APR2, APR3
+=======  ===================  ==============================
+
+The north row is 130.55 um wide and the south row 120.52 um, including the clock entry gap.
+
+10.3 Keep-outs and Channels
+---------------------------
+
+No macro stands within 15 um of the west or east core edge, so the port registers can sit at the
+edge. The north row starts 15.12 um inside the west core edge (15 um rounded up to the 2.16 um grid),
+and the easternmost macro ends 44.45 um inside the east core edge. The rows are cut 1.08 um (four
+rows) around every macro. Each channel between two macros carries a partial placement blockage of
+40% maximum density, which keeps most of it free for the hold buffers and stops one end cap and one
+site short of each side. Taps stand every 25 um, inside the kit's 30 um, in the short channel rows
+too.
+
+10.4 Clock Entry
+----------------
+
+The clock entry gap is the space of the south row between channel S2 and APR0, from x = 99.19 to
+120.96 um (21.77 um), around the die's centre line at x = 110.565 um. The rate mux, the test mux,
+their synchronizers and the reset synchronizers of the three source clocks are placed by the
+floorplan script in the lowest rows of the gap, from 4 um west of the centre line eastwards, rate
+mux first, and fixed there. The test mux output drives one trunk buffer (``BUFx12f``) in the row
+above it, which drives the trunk north to the root of the register tree at the centre of the sinks.
+Each macro clock pin takes a buffer of its own beside the pin, fed from the net of the nearest leaf.
+
+The clock, mode and reset pins stand together on M5 at the south edge, 1.2 um apart, right below
+the gap. From west to east they are ``rst_n``, ``rate_sel``, ``clk_wide``, ``clk_narrow``,
+``clk_scan``, ``test_mode`` and ``scan_en``. ``clk_wide`` and ``clk_narrow`` stand on either side of
+the centre line, so that their branches to the rate mux are drawn alike.
+
+10.5 Pins
+---------
+
+The pins are placed by edge as listed below. Every pin is a 0.024 x 0.24 um shape on a track of its
+layer at the die edge, and the pins of a group are spread evenly over its span. On the west and
+east edges a group runs from north to south as valid, ready, the data bits from the highest down
+to bit 0, and last a credit pin.
+
+=====  =====  ===================================  ==============================================
+Edge   Layer  Group                                Span
+=====  =====  ===================================  ==============================================
+West   M4     ``xf_spec_in``                       North third of the core height
+West   M4     ``xf_spec_out``                      Middle third
+West   M4     ``xf_time``                          South third
+East   M4     ``dec_ext``                          North half of the core height
+East   M4     ``dec_apr``                          South half
+South  M5     Clocks, mode, reset, ``scan_en``     At the clock entry (section 10.4)
+South  M5     ``scan_in[k]``, ``scan_out[k]``      Chain k in the k-th sixteenth of the edge
+                                                   between 15 um margins, input to the west
+North         None
+=====  =====  ===================================  ==============================================
+
+The sixteenths of chains 7 and 8 meet the centre line, so both pairs are moved half a sixteenth
+east. Chain 8 then clears the clock pins, but ``scan_out[7]`` stands between ``rst_n`` and
+``rate_sel``. The integration notes list every pin with its position.
+
+10.6 Power Grid
+---------------
+
+The grid runs from rails along the rows to an M8 and M9 mesh, where the modem top's grid feeds the
+block. Its layers are listed below.
+
+=====  ==========  ==========  ==========  ============================================
+Layer  Direction   Width (um)  Pitch (um)  Function
+=====  ==========  ==========  ==========  ============================================
+M1     Along rows  0.018       Row         Cell rails
+M2     Along rows  0.018       Row         Cell rails
+M5     Vertical    0.120       5.40        Straps across the rails and over every macro,
+                                           joined to the macros' M4 supply bars
+M6     Horizontal  0.288       5.40        Straps
+M7     Vertical    0.544       21.60       Straps
+M8     Horizontal  1.600       21.60       Mesh, 7 straps each of VDD and VSS
+M9     Vertical    1.600       21.60       Mesh and block pins, 10 straps each of VDD
+                                           and VSS over the full core height
+=====  ==========  ==========  ==========  ============================================
+
+VDD and VSS straps of one pair stand 3.2 um apart on M8 and M9. The vias from M6 to M7 and from M8
+to M9 take a wider cut pitch (0.078 and 0.114 um) than the tool's default, which the kit's spacing
+rules require. Signals route on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry only the grid.
+
+10.7 Clock Insertion Budget
+---------------------------
+
+The insertion delay must stay within 350 ps at SS with the 5% late derate, from the clock pin
+through both muxes to every register and macro clock pin, in both functional modes. Before derating
+that leaves 333 ps, shared out as listed below. The measured figures are those of
+``scripts/clock_targets.tcl`` after the clock tree, on placement estimates with the clock wires on
+M5, in the wide mode.
+
+========================================  ===============  ============  ============
+Segment at SS                             Budget before    Budget with   Measured
+                                          derating (ps)    derate (ps)   (ps)
+========================================  ===============  ============  ============
+Pin to rate mux input                     20               21.0          14.6
+Rate mux and test mux (ICG and OR each)   105              110.3         83.4
+Trunk and tree to the latest sink         208              218.4         218.8
+Insertion delay                           333              350.0         316.7
+========================================  ===============  ============  ============
+
+The trunk and tree exceed their share by 0.4 ps, and the muxes leave 26.9 ps of theirs, so the
+insertion delay keeps 33.3 ps of margin. The mean arrival is 301.8 ps, the skew 42.7 ps against
+80 ps, and the two source branches reach the rate mux within 0.8 ps of each other against 20 ps.
+The narrow mode gives 314.2 ps and the same skew. The figures on the routed database come from the
+same script and are not yet recorded.
+
+10.8 Port Budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels
+and only a port register's own deviation from the mean counts. The time outside the block and the
+time left inside it after the setup uncertainty are listed below for each active clock.
+
+=====================  ======  ============  ============  ============  ============
+Interface              Share   Wide outside  Wide inside   Narrow        Narrow
+                                                           outside       inside
+=====================  ======  ============  ============  ============  ============
+Transform engine       45%     562.5 ps      650.0 ps      900 ps        1,040 ps
+Decoder                65%     812.5 ps      400.0 ps      1,300 ps      640 ps
+Scan                   40%     500.0 ps      712.5 ps      800 ps        1,140 ps
+=====================  ======  ============  ============  ============  ============
+
+In ``shift`` the scan ports get 4,000 ps outside and 5,700 ps inside. The decoder's 400 ps must
+hold the launch, the wire and the register's deviation, so the decoder port registers should sit
+within 20 um of the east edge with nothing between them and the pins. The floorplan does not fix
+them there. In the globally routed database the extrinsic data registers lie 2.9 to 53.3 um from the
+east edge, and each drives its pin through the inverter after its ``QN`` output and up to three
+buffers. The worst port slack at that stage is listed below, at SS for setup in the wide mode and
+at FF for hold, on estimated wires.
+
+=====================  ===============  ===============  ===============  ===============
+Interface              Input setup      Output setup     Input hold       Output hold
+=====================  ===============  ===============  ===============  ===============
+Transform engine       216.4 ps         360.8 ps         7.3 ps           59.2 ps
+Decoder                194.3 ps         155.3 ps         12.9 ps          63.9 ps
+Scan                   516.5 ps         464.7 ps         10.7 ps          49.0 ps
+=====================  ===============  ===============  ===============  ===============
+
+Whether the decoder registers are clocked no later than the mean has not been checked. The
+sign-off run on the routed database judges every port.

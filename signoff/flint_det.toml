@@ -70,3 +70,12 @@ reason = "scan chains are stitched at placement, so the RTL scan ports carry no 
 [power]
 sources.VDD = [["M9", 9.36, 30.96], ["M9", 9.36, 74.16], ["M9", 9.36, 117.36], ["M9", 52.56, 30.96], ["M9", 52.56, 74.16], ["M9", 52.56, 117.36], ["M9", 95.76, 30.96], ["M9", 95.76, 74.16], ["M9", 95.76, 117.36], ["M9", 138.96, 30.96], ["M9", 138.96, 74.16], ["M9", 138.96, 117.36], ["M9", 182.16, 30.96], ["M9", 182.16, 74.16], ["M9", 182.16, 117.36]]
 sources.VSS = [["M9", 27.76, 30.96], ["M9", 27.76, 74.16], ["M9", 27.76, 117.36], ["M9", 70.96, 30.96], ["M9", 70.96, 74.16], ["M9", 70.96, 117.36], ["M9", 114.16, 30.96], ["M9", 114.16, 74.16], ["M9", 114.16, 117.36], ["M9", 157.36, 30.96], ["M9", 157.36, 74.16], ["M9", 157.36, 117.36], ["M9", 200.56, 30.96], ["M9", 200.56, 74.16], ["M9", 200.56, 117.36]]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["xf_time_data[0]", "xf_time_data[1]", "xf_time_data[2]", "xf_time_data[3]", "xf_time_data[4]", "xf_time_data[5]", "xf_time_data[6]", "xf_time_data[24]", "xf_time_data[25]", "xf_time_data[26]", "xf_time_data[27]", "xf_time_data[28]", "xf_time_data[29]", "xf_time_data[30]"]
+reason = "time samples are rounded to 16 bits as (s + 128) >> 8, so bits 6 to 0 of each 24-bit part never reach the result"

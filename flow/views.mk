@@ -1,0 +1,51 @@
+# ============================================================================
+# views.mk  Hand-off views for the modem top
+# ============================================================================
+
+# Included by the Makefile after backend.mk, whose finish stage writes the
+# final database, its parasitics and the GDS.
+
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEWS_SOURCE := final
+VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+VIEWS_RUN    := VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE)
+
+# ============================================================================
+# Abstract, netlists and pin order
+# ============================================================================
+
+$(eval $(call stage,views-abstract,finish,$(VIEWS_INPUTS),abstract $(VIEWS_RUN),$(VIEWS_DIR)/$(DESIGN).lef,PASS=abstract $(VIEWS_RUN) $(OPENROAD) flow/views.tcl))
+
+# ============================================================================
+# Liberty, one corner a session
+# ============================================================================
+
+# $(1) corner
+define liberty_view
+$(eval $(call stage,views-liberty-$(1),finish,$(VIEWS_INPUTS),liberty $(1) $(VIEWS_RUN),$(VIEWS_DIR)/$(DESIGN)_$(1).lib,PASS=liberty CORNER=$(1) $(VIEWS_RUN) $(OPENROAD) flow/views.tcl))
+endef
+$(foreach corner,SS FF,$(eval $(call liberty_view,$(corner))))
+
+# ============================================================================
+# Constraints, one mode a session
+# ============================================================================
+
+# $(1) mode
+define constraint_view
+$(eval $(call stage,views-sdc-$(1),finish,$(VIEWS_INPUTS),constraints $(1) $(VIEWS_RUN),$(VIEWS_DIR)/$(DESIGN)_$(1).sdc,PASS=constraints MODE=$(1) $(VIEWS_RUN) $(OPENROAD) flow/views.tcl))
+endef
+$(foreach mode,$(MODES),$(eval $(call constraint_view,$(mode))))
+
+# ============================================================================
+# Layout and parasitics as finish wrote them
+# ============================================================================
+
+.PHONY: views-layout views
+
+views-layout: finish
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/$(VIEWS_SOURCE).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/$(VIEWS_SOURCE).spef $(VIEWS_DIR)/$(DESIGN).spef
+
+views: views-abstract views-liberty-SS views-liberty-FF $(foreach mode,$(MODES),views-sdc-$(mode)) views-layout
+	@ls -l $(VIEWS_DIR)
