@@ -89,7 +89,8 @@
       "+test=ends_odd +case=ends_odd",
       "+test=ends_even +case=ends_even",
       "+test=reset_mid +case=workload +then=short",
-      "+test=no_pilot +case=no_pilot +then=reserved"
+      "+test=no_pilot +case=no_pilot +then=reserved",
+      "+test=rate_switch +case=workload +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -146,6 +146,18 @@ module flint_det_tb;
   int     apr_sent;
   int     apr_credits;
   bit     apr_complete   [MAX_BLOCKS][2];
+  int     apr_extra_sent;
+
+  // Rate switches
+  longint wide_rises;
+  longint narrow_rises;
+  longint narrow_at_wide_rise;
+  longint wide_at_narrow_rise;
+  longint next_switch;
+  longint low_until;
+  longint out_deadline;
+  bit     hold_out_ready;
+  int     switches_done;
 
   // ==========================================================================
   // Run settings
@@ -169,6 +181,9 @@ module flint_det_tb;
   int    apr_delay;
   int    apr_gap_pct;
   int    abort_after_ext;
+  int    apr_extra_period;
+  int    switch_period;
+  int    switch_limit;
   bit    measure;
   bit    expect_apr_stall;
 
@@ -184,6 +199,9 @@ module flint_det_tb;
     apr_delay        = 16;
     apr_gap_pct      = 0;
     abort_after_ext  = 0;
+    apr_extra_period = 0;
+    switch_period    = 0;
+    switch_limit     = 0;
     measure          = 0;
     expect_apr_stall = 0;
 
@@ -214,7 +232,22 @@ module flint_det_tb;
       "reset_mid": begin
         abort_after_ext = 300;
       end
-      "pilots_params", "passes_mixed", "ends_odd", "ends_even", "no_pilot": begin
+      "rate_switch": begin
+        spec_gap_pct     = 10;
+        out_ready_pct    = 80;
+        time_latency     = 0;
+        apr_extra_period = 3;
+        switch_period    = 1500;
+        switch_limit     = 9;
+      end
+      "passes_mixed": begin
+        time_latency     = 0;
+        apr_extra_period = 2;
+      end
+      "ends_even": begin
+        time_latency = 0;
+      end
+      "pilots_params", "ends_odd", "no_pilot": begin
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -230,6 +263,10 @@ module flint_det_tb;
     $display("RESULT test=%s case=%s cycle=%0d FAIL", test_name, case_name, cycle);
     $display("BENCH FAIL: %s", reason);
     $finish;
+
+    // $finish ends the run at the end of this time step; nothing after it
+    // may print a pass
+    wait (1'b0);
   endtask
 
   logic [31:0] random_state;
@@ -278,6 +315,27 @@ module flint_det_tb;
       #(scan_half) clk_scan = ~clk_scan;
     end
   end
+
+  // Rising edges of the two rate sources, each with the other's count at
+  // its last rise, for the rate switch sequence
+  always @(posedge clk_wide) begin
+    wide_rises++;
+    narrow_at_wide_rise = narrow_rises;
+  end
+
+  always @(posedge clk_narrow) begin
+    narrow_rises++;
+    wide_at_narrow_rise = wide_rises;
+  end
+
+  function automatic longint current_rises();
+    return narrow_rate ? narrow_rises : wide_rises;
+  endfunction
+
+  // Rises of the other source up to the last rise of the selected one
+  function automatic longint other_rises_at_rise();
+    return narrow_rate ? wide_at_narrow_rise : narrow_at_wide_rise;
+  endfunction
 
   // Every step of the bench runs at the falling edge of the selected clock.
   // The slice's outputs are registered, so they are stable there, and the
@@ -390,6 +448,12 @@ module flint_det_tb;
     apr_beat       = 0;
     apr_sent       = 0;
     apr_credits    = APR_CREDITS;
+    apr_extra_sent = 0;
+    low_until      = 0;
+    out_deadline   = 0;
+    hold_out_ready = 0;
+    switches_done  = 0;
+    next_switch    = cycle + longint'(switch_period);
     for (int s = 0; s < 2; s++) begin
       slot_busy[s]       = 0;
       slot_block[s]      = 0;
@@ -437,7 +501,7 @@ module flint_det_tb;
       fail($sformatf("spectrum output beat %0d dropped or changed while not taken", out_taken));
     end
 
-    ready = chance(out_ready_pct);
+    ready = !hold_out_ready && chance(out_ready_pct);
     xf_spec_out_ready = ready;
     out_waiting       = xf_spec_out_valid && !ready;
     out_waiting_data  = xf_spec_out_data;
@@ -623,10 +687,20 @@ module flint_det_tb;
   // Decoder: a priori beats
   // ==========================================================================
 
+  // Some rails hold back the last bit of beat 255 and end with one more
+  // beat, which the slice must discard while returning its credit. That
+  // beat carries the inverse of beat 0, so a slice that wrote it would
+  // change the second pass.
+  function automatic bit extra_rail(input int index);
+    return apr_extra_period > 0 && index % apr_extra_period == apr_extra_period - 1;
+  endfunction
+
   task automatic serve_a_priori();
     bit send;
     int block;
     int rail;
+    int rail_beats;
+    int base;
 
     send = request_head < request_tail && request_ready[request_head] <= cycle &&
            apr_credits > 0 && !chance(apr_gap_pct);
@@ -634,13 +708,23 @@ module flint_det_tb;
     dec_apr_data  = '0;
 
     if (send) begin
-      block = request_block[request_head];
-      rail  = request_rail[request_head];
-      dec_apr_data = apr_mem[apr_offset[block] + rail * BEATS + apr_beat];
+      block      = request_block[request_head];
+      rail       = request_rail[request_head];
+      base       = apr_offset[block] + rail * BEATS;
+      rail_beats = extra_rail(request_head) ? BEATS + 1 : BEATS;
+      if (apr_beat < BEATS) begin
+        dec_apr_data = apr_mem[base + apr_beat];
+        if (rail_beats > BEATS) begin
+          dec_apr_data[32] = 1'b0;
+        end
+        apr_sent++;
+      end else begin
+        dec_apr_data = {1'b1, ~apr_mem[base][31:0]};
+        apr_extra_sent++;
+      end
       apr_credits--;
-      apr_sent++;
       apr_beat++;
-      if (apr_beat == BEATS) begin
+      if (apr_beat == rail_beats) begin
         apr_complete[block][rail] = 1;
         apr_beat = 0;
         request_head++;
@@ -698,6 +782,111 @@ module flint_det_tb;
   endtask
 
   // ==========================================================================
+  // Rate switch
+  // ==========================================================================
+
+  function automatic bit outputs_low();
+    return !(xf_spec_in_ready || xf_spec_out_valid || xf_time_ready || dec_ext_valid || dec_apr_credit);
+  endfunction
+
+  task automatic check_outputs_low(input string where);
+    if (!outputs_low()) begin
+      fail($sformatf("port output high while the ports are quiet (switch %0d, %s): spec_in_ready %b spec_out_valid %b time_ready %b ext_valid %b apr_credit %b",
+                     switches_done, where, xf_spec_in_ready, xf_spec_out_valid, xf_time_ready,
+                     dec_ext_valid, dec_apr_credit));
+    end
+  endtask
+
+  // The engine keeps its ready high, so a slice that counted a transfer
+  // without its own valid would lose a beat.
+  task automatic quiet_inputs();
+    xf_spec_in_valid  = 1'b0;
+    xf_spec_in_data   = '0;
+    xf_spec_out_ready = 1'b1;
+    xf_time_valid     = 1'b0;
+    xf_time_data      = '0;
+    dec_ext_credit    = 1'b0;
+    dec_apr_valid     = 1'b0;
+    dec_apr_data      = '0;
+  endtask
+
+  // Both neighbours follow the rule for the neighbours, counting rises of the
+  // source clocks from the change of rate_sel, which happens at this falling
+  // edge. They launch beats and credits up to old edge 8 and again from the
+  // 4th new-clock rise after old edge 11. Every output is low from old edge 5
+  // up to the 10th new-clock rise after old edge 10, one rise before the
+  // earliest reopening.
+  //
+  // The switches start in turn while a spectrum output beat is offered,
+  // while a priori beats flow and while time samples flow, so that beats
+  // and credits are in flight up to old edge 8. In the first kind the engine
+  // holds the offered beat until the 12th new-clock rise after old edge 11,
+  // the latest new edge 9, when it must be offered again.
+  function automatic bit switch_due();
+    if (switch_limit == 0 || switches_done >= switch_limit || cycle < next_switch) begin
+      return 0;
+    end
+    case (switches_done % 3)
+      0: return xf_spec_out_valid;
+      1: return request_head < request_tail && request_ready[request_head] <= cycle && apr_credits > 0;
+      default: return time_block_open() && xf_time_ready;
+    endcase
+  endfunction
+
+  task automatic rate_switch();
+    bit hold_beat;
+
+    longint new_at_ten;
+    longint new_at_eleven;
+
+    hold_beat      = switches_done % 3 == 0;
+    hold_out_ready = hold_beat;
+    rate_sel       = ~rate_sel;
+    switches_done++;
+
+    // Old edges 0 to 8
+    for (int edge_index = 0; edge_index <= 8; edge_index++) begin
+      if (edge_index > 0) begin
+        next_cycle();
+      end
+      if (edge_index >= 5) begin
+        check_outputs_low($sformatf("old edge %0d", edge_index));
+      end
+      out_waiting = 0;
+      step();
+    end
+
+    // Old edges 9 to 11
+    new_at_ten    = 0;
+    new_at_eleven = 0;
+    for (int edge_index = 9; edge_index <= 11; edge_index++) begin
+      next_cycle();
+      check_outputs_low($sformatf("old edge %0d", edge_index));
+      quiet_inputs();
+      if (edge_index == 10) begin
+        new_at_ten = other_rises_at_rise();
+      end
+      if (edge_index == 11) begin
+        new_at_eleven = other_rises_at_rise();
+      end
+    end
+
+    // New clock up to its 4th rise after old edge 11
+    narrow_rate  = ~narrow_rate;
+    low_until    = new_at_ten + 10;
+    out_deadline = hold_beat ? new_at_eleven + 12 : 0;
+    forever begin
+      next_cycle();
+      if (current_rises() - new_at_eleven >= 4) begin
+        break;
+      end
+      check_outputs_low($sformatf("new-clock rise %0d after old edge 10", current_rises() - new_at_ten));
+      quiet_inputs();
+    end
+    last_progress = cycle;
+  endtask
+
+  // ==========================================================================
   // One case
   // ==========================================================================
 
@@ -715,6 +904,23 @@ module flint_det_tb;
   // Every step: check the held output beat, then set each input and count
   // the transfers that the next rising edge completes.
   task automatic step();
+    if (low_until > 0) begin
+      if (current_rises() <= low_until) begin
+        check_outputs_low($sformatf("new-clock rise %0d after old edge 10", current_rises() - low_until + 10));
+      end else begin
+        low_until = 0;
+      end
+    end
+
+    if (out_deadline > 0 && current_rises() >= out_deadline) begin
+      if (!xf_spec_out_valid) begin
+        fail($sformatf("spectrum output beat %0d not offered again by new edge 9 of switch %0d",
+                       out_taken, switches_done));
+      end
+      out_deadline   = 0;
+      hold_out_ready = 0;
+    end
+
     take_spectrum_out();
     drive_spectrum_in();
     drive_time();
@@ -739,6 +945,10 @@ module flint_det_tb;
 
     // The first step runs in the cycle in which the reset ended
     while (!all_delivered() || credit_queued > 0 || apr_credits != APR_CREDITS) begin
+      if (switch_due()) begin
+        rate_switch();
+        next_switch = cycle + longint'(switch_period) + longint'(next_random() % 1000);
+      end
       step();
       if (abort_after_ext > 0 && ext_taken >= abort_after_ext) begin
         aborted = 1;
@@ -760,8 +970,16 @@ module flint_det_tb;
       fail($sformatf("%0d of %0d blocks completed", blocks_done, block_count));
     end
 
-    $display("RESULT test=%s case=%s cycles %0d blocks %0d spec_out %0d ext %0d apr %0d longest second-pass wait %0d PASS",
-             test_name, name, drained - start, block_count, out_taken, ext_taken, apr_sent, longest_wait);
+    if (switches_done < switch_limit) begin
+      fail($sformatf("only %0d of %0d rate switches made under traffic", switches_done, switch_limit));
+    end
+    if (apr_extra_period > 0 && apr_extra_sent == 0) begin
+      fail("no a priori beat was sent past the 256th of a rail");
+    end
+
+    $display("RESULT test=%s case=%s cycles %0d blocks %0d spec_out %0d ext %0d apr %0d extra apr %0d rate switches %0d longest second-pass wait %0d PASS",
+             test_name, name, drained - start, block_count, out_taken, ext_taken, apr_sent, apr_extra_sent,
+             switches_done, longest_wait);
 
     if (expect_apr_stall && longest_wait < 1000) begin
       fail($sformatf("late a priori values did not hold a second pass (longest wait %0d cycles)", longest_wait));
@@ -785,6 +1003,10 @@ module flint_det_tb;
 
     cycle         = 0;
     last_progress = 0;
+    wide_rises    = 0;
+    narrow_rises  = 0;
+    narrow_at_wide_rise = 0;
+    wide_at_narrow_rise = 0;
     random_state  = 32'h1f2e_3d4c;
 
     rst_n             = 1'b1;
