@@ -104,7 +104,7 @@ include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/flint_det.toml
 
-.PHONY: model-tests clock-tests system-tests ci signoff
+.PHONY: model-tests clock-tests system-tests scan-tests ci signoff
 
 model-tests:
 	python3 model/test_model.py
@@ -115,10 +115,14 @@ clock-tests:
 system-tests:
 	python3 tests/system/run_system_tests.py
 
+# Shift through every chain of the placed netlist
+scan-tests: detail_place
+	python3 tests/scan/run_scan_tests.py
+
 # CI: lock, design, bench and mutants, the own simulations, the flow through
 # global placement with its floorplan check, and the early sign-off run on
 # the placed database
-ci: model-tests clock-tests system-tests ci-place
+ci: model-tests clock-tests system-tests ci-place scan-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
 
