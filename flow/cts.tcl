@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl  Clock trunk, register tree and repair in one mode
+# cts.tcl  Clock trunk, register tree and repair in each mode
 # ============================================================================
 
 source [file dirname [info script]]/session.tcl
@@ -40,7 +40,6 @@ set_parasitics
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set db    [ord::get_db]
 
 proc find_master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -48,6 +47,14 @@ proc find_master {name} {
         error "no cell $name in the libraries"
     }
     return $master
+}
+
+# Buffers added beside the macros or in the crowded pin channels can find
+# no site within the default reach of 27 um, so a wider reach follows.
+proc legalize {} {
+    if {[catch {detailed_placement}]} {
+        detailed_placement -max_displacement {80 40}
+    }
 }
 
 proc pin_centre {iterm} {
@@ -251,7 +258,7 @@ foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
 
-detailed_placement
+legalize
 save_checkpoint 7_cts_tree
 exit
 }
@@ -274,18 +281,14 @@ report_tns
 
 # Setup in the functional modes, hold in every mode at both corners. Each
 # functional mode holds scan_en low, and the scan paths are repaired in
-# the shift pass. The hold margin covers the difference between placement
-# estimates and extracted wires.
+# the shift pass. The hold margin of 20 ps covers routing: with 10 ps, a
+# macro input kept only 0.3 ps at FF on the extracted wires.
 if {$mode ne "shift"} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
+repair_timing -hold -hold_margin 20 -max_buffer_percent 25 -verbose
 
-# Hold buffers crowd the macro pin channels, where a few find no site
-# within the default reach of 27 um
-if {[catch {detailed_placement}]} {
-    detailed_placement -max_displacement {80 40}
-}
+legalize
 optimize_mirroring
 
 # ============================================================================

@@ -37,10 +37,14 @@ set block [ord::get_db_block]
 # Fill and supplies
 # ============================================================================
 
-# Plain fillers of the first flavour only: decap cells placed after
-# routing can break spacing to the wires.
-set flavour [lindex $vt_tags 0]
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. The placer fills beside each cell with a filler of
+# the same threshold flavour, so all three are offered.
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 
 utl::teeStringBegin
@@ -72,7 +76,11 @@ write_verilog -remove_cells $physical_only $build_dir/final.v
 # corners and the report passes read it for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete -force $build_dir/final.spef
 write_spef $build_dir/final.spef
+if {![file exists $build_dir/final.spef]} {
+    error "extraction gave no parasitics"
+}
 
 # ============================================================================
 # GDS

@@ -73,7 +73,7 @@ report_corners
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
+repair_timing -hold -hold_margin 20 -max_buffer_percent 25 -verbose
 
 # Buffers that repair puts on wires across a macro find no site within the
 # default reach of 27 um

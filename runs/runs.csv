@@ -20,3 +20,13 @@ channel-blockages,2026-12-22,b3abf04,5_global_place shift,1016.6,0.0,-3.4,,,7603
 channel-blockages,2026-12-22,b3abf04,6_detail_place wide,60.8,0.0,24.1,,,76429,10012.2
 channel-blockages,2026-12-22,b3abf04,6_detail_place narrow,396.2,0.0,24.1,,,76429,10012.2
 channel-blockages,2026-12-22,b3abf04,6_detail_place shift,1014.3,0.0,24.1,,,76429,10012.2
+cts-tree,2026-12-22,b3abf04,7_cts_tree wide,-23.4,-41.0,-23.1,,,76873,10118.9
+cts-repair,2026-12-22,b3abf04,7_cts_wide wide,4.1,0.0,8.5,,,78035,10203.7
+cts-repair,2026-12-22,b3abf04,7_cts_narrow narrow,400.0,0.0,10.0,,,78057,10205.3
+cts-repair,2026-12-22,b3abf04,7_cts shift,1020.3,0.0,10.0,,,78057,10205.3
+cts-repair,2026-12-22,acd9be0,7_cts_wide wide (109498-cell placement),16.5,0.0,6.5,,,111097,14136.5
+route-first,2026-12-22,b3abf04,8_global_route wide,-12.4,-30.9,5.6,0,,78170,10214.6
+route-first,2026-12-22,b3abf04,8_route wide,,,,0,3,78170,10214.6
+route-first,2026-12-22,b3abf04,final wide SS/FF,-10.6,-10.6,0.3,0,3,78170,10214.6
+route-first,2026-12-22,b3abf04,final narrow SS/FF,400.4,0.0,0.3,0,3,78170,10214.6
+route-first,2026-12-22,b3abf04,final shift SS/FF,1015.3,0.0,0.3,0,3,78170,10214.6

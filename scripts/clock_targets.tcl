@@ -50,9 +50,15 @@ foreach net [$block getNets] {
         break
     }
 }
+# The timer sees extracted wires only through a SPEF file
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef_handle [file tempfile spef_path clock_targets.spef]
+    close $spef_handle
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
     set source "extracted wires"
 } else {
     source $platform_dir/setRC.tcl

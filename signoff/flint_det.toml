@@ -5,6 +5,9 @@
 include = "signoff/flint_det.limits.toml"
 design  = "design.json"
 
+# About 80,000 cells and 16 macros: every tool gets three times its time-out
+patience = 3
+
 # ============================================================================
 # Build outputs
 # ============================================================================
@@ -79,3 +82,36 @@ sources.VSS = [["M9", 27.76, 30.96], ["M9", 27.76, 74.16], ["M9", 27.76, 117.36]
 what   = "unread_input"
 names  = ["xf_time_data[0]", "xf_time_data[1]", "xf_time_data[2]", "xf_time_data[3]", "xf_time_data[4]", "xf_time_data[5]", "xf_time_data[6]", "xf_time_data[24]", "xf_time_data[25]", "xf_time_data[26]", "xf_time_data[27]", "xf_time_data[28]", "xf_time_data[29]", "xf_time_data[30]"]
 reason = "time samples are rounded to 16 bits as (s + 128) >> 8, so bits 6 to 0 of each 24-bit part never reach the result"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# The glitch-free rate mux: each side's first synchronizer stage takes the
+# select from clk_core and the other side's busy state from the other source
+# clock, combined in one gate, so no single-signal scheme fits. The handshake
+# is tested by tests/clock (ten asynchronous switches, no phase under 0.625 ns).
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_switch.u_rate_mux.u_closing_a.u_flop", "u_clock_switch.u_rate_mux.u_sync_a.u_second", "u_clock_switch.u_rate_now.u_flop"]
+to     = ["u_clock_switch.u_rate_mux.u_sync_b.u_first"]
+reason = "break-before-make request of the rate mux into the clk_narrow side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_switch.u_rate_mux.u_closing_b.u_flop", "u_clock_switch.u_rate_mux.u_sync_b.u_second", "u_clock_switch.u_rate_now.u_flop"]
+to     = ["u_clock_switch.u_rate_mux.u_sync_a.u_first"]
+reason = "break-before-make request of the rate mux into the clk_wide side's two-flop synchronizer"
+
+# The test mux's scan side is released by its own reset synchronizer
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_switch.u_test_mux.u_closing_b.u_flop", "u_clock_switch.u_test_mux.u_sync_b.u_second"]
+reason = "busy state of the test mux's clk_scan side into the functional side's two-flop synchronizer"
+
+# rst_n clears the reset synchronizers of the four domains, the functional
+# side of the test mux and the rate_now load directly (spec 9.5)
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+reason = "asynchronous reset: asserted at once, released through each domain's synchronizer or before its clock has an edge, as spec section 9.5 derives"

@@ -9,25 +9,42 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Placed layout](runs/img/layout.png)
 
-**Status: not signed off.** The figures below come from the runs named in each row, at the commit
-given in the table's notes. Open items stand in `signoff/pending` and in the last section.
+**Status: not signed off.** The first routed database (run route-first, flow of commit listed
+below) gives SIGNOFF FAIL: DRC, LVS, equivalence, gate-level simulation, placement, grid, macros,
+power and corners pass, while setup in wide (-10.6 ps, one endpoint), slew on the rst_n net, clock
+port buffers, static IR drop, three routing markers and the RTL comparison are open. Each miss
+stands in `signoff/pending` with its figure and cause.
+
+The picture shows the placed design (run channel-blockages): the north row holds the front end's
+stores (received spectra, weights, equalized stacks), the south row the forward and backward
+metric stores, the clock entry gap and the a priori stores.
 
 ## Targets and results
+
+The figures below come from the runs named in the last column (runs/), on the RTL of commit
+d8fb9dd (4 trellis states), which is unchanged since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles per block | at most 2,200 | 2,088 | bench workload |
-| Bench on RTL (11 runs, bit-exact against the model) | pass | PASS, 16 of 16 items | signoff --only lock,design,bench |
-| Mutants | 26 of 30, 14 of 20 | PASS (8-state RTL) | signoff --only mutants |
+| Bench on RTL, 12 runs bit-exact against the model | pass | PASS | signoff --only bench |
+| Coverage of lines and branches | 90% | PASS | signoff --only coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
+| Gate-level bench, synthesized and final netlists | pass | PASS, 24 of 24 | route-first, signoff gatesim |
 | Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 10 switches, bit-exact | tests/system |
-| Cells after synthesis (4 states) | about 52,000 planned | 79,622 | runs/synth_states.rst |
-| Starting utilization, 3:2 outline | 53% | see runs/runs.csv | make place |
-| Setup at placement, wide, SS | at least -62 ps | +2.8 ps | runs/placement-repair.rst |
-| SLVT share of cells | at most 28% | 23.2% (placed) | runs/placement-repair.rst |
-| Insertion delay, skew, branch mismatch | 350 ps, 80 ps, 20 ps | not yet on the final tree | scripts/clock_targets.tcl |
-| Static IR drop per rail | 3% | not run | signoff ir |
-| Setup and hold, every mode, SS and FF | no negative slack | not run on routed parasitics | signoff timing |
-| DRC, LVS | clean | not run | signoff drc, lvs |
+| Scan shift through every chain | 16 chains | 16 of 436 flops, pass | tests/scan |
+| Cells after synthesis (4 states) | about 52,000 planned | 79,606 | runs/synth_states.rst |
+| Starting utilization, 3:2 outline | 53% | 52.92%, 221.13 x 147.42 um die | runs/first-place.rst |
+| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +60.8 ps | channel-blockages |
+| Setup after routing, SS, wide / narrow / shift | 0 | -10.6 / +400.4 / +1015.3 ps | route-first |
+| Hold after routing, FF | 0 | +0.3 ps | route-first |
+| SLVT share of cells | at most 28% | 23.1% | route-first |
+| Insertion delay, wide / narrow | at most 350 ps | 303.8 / 301.2 ps | route-first |
+| Skew, both functional modes | at most 80 ps | 42.1 ps | route-first |
+| Branch mismatch into the rate mux | at most 20 ps | 0.7 ps | route-first |
+| Routing overflow, router markers | 0 | 0, 3 | route-first |
+| Static IR drop, VDD / VSS | at most 3% | 4.69% / 12.3% | route-first, signoff ir |
+| DRC, LVS | clean | PASS, PASS | route-first, signoff drc, lvs |
 
 ## Building
 
@@ -68,7 +85,12 @@ platform folder; no kit file is kept in this repository.
 
 ## Open items
 
-- The trellis runs with 4 states, the size nearest the planned cell count; the slice then holds
+- The trellis runs with 4 states, the size nearest the planned cell count. The slice then holds
   16 macros, not 19, and is still 53% over the planned 52,000 cells (runs/synth_states.rst).
-- The clock tree, routing, GDS and the full sign-off run are in progress; their figures are not
-  yet recorded.
+- The misses of the first sign-off run, each with its cause in `signoff/pending`: setup in wide
+  (-10.6 ps, to be closed by an ECO on the routed database), rst_n slew, clock port buffers, IR
+  drop on both rails, three M4 spacing markers where the 128x64 macros of a stack abut, and the
+  RTL comparison (229 registers).
+- RTL freeze is not declared yet, and there is no ECO stage yet.
+- The crossings of the clock switch are listed with the scheme "other", which signoff takes on
+  the written reason; the handshake itself is tested by tests/clock.
