@@ -10,8 +10,8 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 ![Placed layout](runs/img/layout.png)
 
 **Status: not signed off.** The first routed database (run route-first, flow of commit listed
-below) gives SIGNOFF FAIL: DRC, LVS, equivalence, gate-level simulation, placement, grid, macros,
-power and corners pass, while setup in wide (-10.6 ps, one endpoint), slew on the rst_n net, clock
+below) gives SIGNOFF FAIL with 22 checks passed (runs/signoff-first.rst): DRC, LVS, equivalence,
+gate-level simulation, placement, grid, macros, power and corners pass, while setup in wide (-10.6 ps, one endpoint), slew on the rst_n net, clock
 port buffers, static IR drop, three routing markers and the RTL comparison are open. Each miss
 stands in `signoff/pending` with its figure and cause.
 
@@ -45,6 +45,7 @@ d8fb9dd (4 trellis states), which is unchanged since.
 | Routing overflow, router markers | 0 | 0, 3 | route-first |
 | Static IR drop, VDD / VSS | at most 3% | 4.69% / 12.3% | route-first, signoff ir |
 | DRC, LVS | clean | PASS, PASS | route-first, signoff drc, lvs |
+| Power on the workload, SS | (recorded) | 84.1 mW | route-first, signoff power |
 
 ## Building
 
