@@ -9,8 +9,8 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Placed layout](runs/img/layout.png)
 
-**Status: not signed off.** The first routed database (run route-first, flow of commit listed
-below) gives SIGNOFF FAIL with 22 checks passed (runs/signoff-first.rst): DRC, LVS, equivalence,
+**Status: not signed off.** The first routed database (run route-first, with the flow scripts
+committed in 2cff544) gives SIGNOFF FAIL with 22 checks passed (runs/signoff-first.rst): DRC, LVS, equivalence,
 gate-level simulation, placement, grid, macros, power and corners pass, while setup in wide (-10.6 ps, one endpoint), slew on the rst_n net, clock
 port buffers, static IR drop, three routing markers and the RTL comparison are open. Each miss
 stands in `signoff/pending` with its figure and cause.
@@ -58,7 +58,10 @@ make place                                                # the same, with timin
 make ci                                                   # the checks of continuous integration
 ```
 
-The test command of continuous integration is `make ci`, which `.ci/run` calls.
+The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
+model, clock, whole-top and scan tests, the flow through placement with the floorplan check, and
+`signoff run --only lock,design,bench,coverage,mutants` and `--early`; it takes about 40 minutes
+on this machine, over the 20 minutes aimed at, mostly in global placement and the mutants.
 
 ## Tools
 
