@@ -85,6 +85,39 @@ if {$pass == 0} {
 # Ideal clocks of the wide mode
 read_mode_constraints wide 1
 
+# The blockages over the macro pin channels shaped global placement. The
+# legalizer treats them as full, so they would keep the macro clock buffers
+# and the hold buffers out of the channels kept for them, and are removed.
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "Placement blockages removed: [llength $blockages]"
+
+# Each source clock enters through a buffer of its own at its pin, the same
+# cell for every source, so the two branches into the rate mux stay alike.
+foreach port {clk_wide clk_narrow clk_scan} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no clock port $port"
+    }
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    set net [odb::dbNet_create $block ${port}_buffered]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $kept
+    }
+    set pin_box [$bterm getBBox]
+    add_buffer ${port}_buffer BUFx4_ASAP7_75t_SL $port_net $net \
+        [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
+}
+
 # The test mux output at the clock entry gap drives one trunk north to the
 # die centre, where the register tree starts.
 set core_or [$block findInst u_clock_switch.u_test_mux.u_or.u_or]
@@ -127,7 +160,7 @@ foreach iterm [$core_net getITerms] {
 lassign [$core_or getLocation] or_x or_y
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk [add_buffer clock_trunk BUFx12f_ASAP7_75t_SL $core_net $root_net $or_x [expr {$or_y + $row_height}]]
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # The tree builder moves the driver of its net to the tree's root unless
@@ -210,10 +243,53 @@ foreach leaf $leaves {
 }
 puts "Leaf buffers moved to their registers: $moved"
 
+# The legalizer keeps cells out of the pin channels' blockages, and moved
+# macro clock buffers placed there 20 um and more from their pins. Each one
+# is therefore put on free sites of the row at its point, searched outwards
+# from the macro, and fixed there.
+proc place_on_free_site {inst x y direction} {
+    global block
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$y < [$row_box yMin] || $y >= [$row_box yMax]} continue
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set site [[$row getSite] getWidth]
+        set start [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+        set taken {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
+            set box [$other getBBox]
+            if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} continue
+            if {[$box xMax] < $start - 40 * $width || [$box xMin] > $start + 40 * $width} continue
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+        for {set step 0} {$step < 200} {incr step} {
+            set left [expr {$start + $direction * $step * $site}]
+            if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} break
+            set free 1
+            foreach span $taken {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    puts "Macro clock buffer [$inst getName] found no free site at its pin"
+}
+
 # Each macro takes a buffer of its own beside its clock pin, fed from the
 # net that feeds the nearest leaf buffer. The macro pin then stands at the
 # same depth of the tree as the registers around it.
 set index 0
+set macro_buffers {}
 foreach iterm $macro_pins {
     lassign [pin_centre $iterm] pin_x pin_y
     set nearest ""
@@ -229,12 +305,20 @@ foreach iterm $macro_pins {
     set feed [[$nearest findITerm A] getNet]
     set macro [$iterm getInst]
     set macro_box [$macro getBBox]
+    # The buffer stands in the pin channel, 1.5 um out from the pin edge and
+    # 3 um in from the pin towards the macro's middle, on the first free
+    # sites outwards from there
     set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
-    set x [expr {$pin_x + $side * round(1.5 * $dbu)}]
+    set width [[find_master BUFx12f_ASAP7_75t_SL] getWidth]
+    set x [expr {$side < 0 ? $pin_x - round(1.5 * $dbu) - $width : $pin_x + round(1.5 * $dbu)}]
+    set inward [expr {([$macro_box yMin] + [$macro_box yMax]) / 2 > $pin_y ? 1 : -1}]
+    set y [expr {$pin_y + $inward * round(3.0 * $dbu)}]
     set net [odb::dbNet_create $block clock_macro_$index]
     $net setSigType CLOCK
     $iterm connect $net
-    add_buffer clock_macro_buffer_$index BUFx12f_ASAP7_75t_SL $feed $net $x $pin_y
+    set buffer [add_buffer clock_macro_buffer_$index BUFx12f_ASAP7_75t_SL $feed $net $x $y]
+    place_on_free_site $buffer $x $y $side
+    lappend macro_buffers $buffer
     puts [format "Macro clock: %s fed beside leaf %s, %.1f um away" [$macro getName] [$nearest getName] [expr {$best / double($dbu)}]]
     incr index
 }
@@ -258,7 +342,35 @@ foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
 
+# Nets between two kit cells are closed to repair too. The resizer cannot
+# buffer into a do-not-touch cell, and a hold fix it tries there stops the
+# whole repair (RSZ-3009); these synchronizer stages meet hold unaided.
+set closed_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set kit_only 1
+    set pins 0
+    foreach iterm [$net getITerms] {
+        incr pins
+        if {![[$iterm getInst] isDoNotTouch]} {
+            set kit_only 0
+            break
+        }
+    }
+    if {$kit_only && $pins > 1 && ![llength [$net getBTerms]]} {
+        $net setDoNotTouch 1
+        incr closed_nets
+    }
+}
+puts "Nets between kit cells closed to repair: $closed_nets"
+
+# The macro clock buffers stay fixed. Legalization had pushed one of them
+# 20 um from its pin, which put 24 ps of wire delay at FF on that macro's
+# clock and cost hold on its inputs.
 legalize
+foreach inst $macro_buffers {
+    $inst setPlacementStatus FIRM
+}
 save_checkpoint 7_cts_tree
 exit
 }
@@ -281,12 +393,12 @@ report_tns
 
 # Setup in the functional modes, hold in every mode at both corners. Each
 # functional mode holds scan_en low, and the scan paths are repaired in
-# the shift pass. The hold margin of 20 ps covers routing: with 10 ps, a
-# macro input kept only 0.3 ps at FF on the extracted wires.
+# the shift pass. Hold is repaired again at global routing, on routed
+# estimates and with a wider margin; 20 ps here took four times the buffers.
 if {$mode ne "shift"} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin 20 -max_buffer_percent 25 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
 
 legalize
 optimize_mirroring

@@ -73,7 +73,9 @@ report_corners
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 20 -max_buffer_percent 25 -verbose
+# With a hold margin of 10 ps here, a macro input kept 0.3 ps at FF on the
+# extracted wires
+repair_timing -hold -hold_margin 15 -max_buffer_percent 25 -verbose
 
 # Buffers that repair puts on wires across a macro find no site within the
 # default reach of 27 um

@@ -57,4 +57,23 @@ The last row passes every clock target, with 0.8 ps between the two source
 branches at the rate mux. The margin on insertion is 10 ps, and most of the
 delay ahead of the trunk (98 ps) is fixed by the mux cells of the RTL.
 
-Not checked here: the tree on routed wires (see the routing record).
+Sign-off then found the three source clocks driving the mux cells and five
+synchronizer registers straight from their pins::
+
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: clk_narrow, clk_scan, clk_wide
+
+The tree pass now puts one BUFx4 (SLVT) at each clock pin, the same cell on
+``clk_wide`` and ``clk_narrow``. On the 76,429-cell placement this moved
+the tree's figures as listed below (ps, SS, late derate).
+
+=========================== ========= ========= ====== ================
+Tree                        Mean      Latest    Skew   Branch mismatch
+=========================== ========= ========= ====== ================
+Without port buffers        300.3     321.2     35.0   0.8
+With port buffers           319.6     341.7     36.2   0.3
+=========================== ========= ========= ====== ================
+
+The margin on insertion at this stage is now 8 ps. On the routed wires the
+insertion came out 8 ps below the placement estimate in the runs so far.
+
+Not checked here: the tree on routed wires (see the routing records).

@@ -30,3 +30,13 @@ route-first,2026-12-22,b3abf04,8_route wide,,,,0,3,78170,10214.6
 route-first,2026-12-22,b3abf04,final wide SS/FF,-10.6,-10.6,0.3,0,3,78170,10214.6
 route-first,2026-12-22,b3abf04,final narrow SS/FF,400.4,0.0,0.3,0,3,78170,10214.6
 route-first,2026-12-22,b3abf04,final shift SS/FF,1015.3,0.0,0.3,0,3,78170,10214.6
+route-second,2026-12-22,38f8ac0,7_cts wide,30.4,0.0,10.0,,,77701,10180.2
+route-second,2026-12-22,38f8ac0,8_global_route wide,0.8,0.0,-3.4,0,,78725,10258.2
+route-second,2026-12-22,38f8ac0,final wide SS/FF,1.4,0.0,-4.3,0,3,78725,10258.2
+route-second,2026-12-22,38f8ac0,final narrow SS/FF,401.3,0.0,-4.3,0,3,78725,10258.2
+route-second,2026-12-22,38f8ac0,final shift SS/FF,1016.2,0.0,-4.3,0,3,78725,10258.2
+route-third,2026-12-23,8abc936,7_cts wide,27.8,0.0,9.3,,,77703,10180.5
+route-third,2026-12-23,8abc936,8_global_route wide,-3.4,-8.1,8.2,0,,78679,10252.5
+route-third,2026-12-23,8abc936,final wide SS/FF,-3.6,-17.6,4.0,0,3,78679,10252.5
+route-third,2026-12-23,8abc936,final narrow SS/FF,405.7,0.0,4.0,0,3,78679,10252.5
+route-third,2026-12-23,8abc936,final shift SS/FF,1007.0,0.0,4.0,0,3,78679,10252.5

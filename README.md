@@ -19,6 +19,12 @@ The picture shows the placed design (run channel-blockages): the north row holds
 stores (received spectra, weights, equalized stacks), the south row the forward and backward
 metric stores, the clock entry gap and the a priori stores.
 
+The flow as committed now adds clock port buffers, fixed macro clock buffers and a 10/15 ps hold
+margin (run route-third, runs/route-third.rst): its own extracted reports give setup -3.6 ps in
+wide at SS (five endpoints), hold +4.0 ps at FF, insertion 334.5 / 332.9 ps, skew 43.4 ps and the
+same three router markers. Sign-off has not yet been run on that database; the table below is
+the signed-off reading of route-first.
+
 ## Targets and results
 
 The figures below come from the runs named in the last column (runs/), on the RTL of commit
