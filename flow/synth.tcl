@@ -40,13 +40,16 @@ set units {
     bcjr_ctrl bcjr_fetch bcjr_fwd bcjr_bwd fwd_store bwd_store bcjr_llr
     apr_store apr_rx ext_tx
 }
-synth -run :coarse -top $design
+# State machines keep their RTL encoding (-nofsm): a recoded state register
+# has no partner in the RTL, and the comparison of the netlist with the RTL
+# then cannot pair the registers that it feeds.
+synth -run :coarse -top $design -nofsm
 foreach unit $units {
     setattr -mod -set keep_hierarchy 1 $unit\$*
 }
 flatten
-synth -run coarse:fine -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -run fine: -top $design -noabc
+synth -run coarse:fine -top $design -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -run fine: -top $design -nofsm -noabc
 
 # Register names
 # Flops take the name of the register bit that they drive.
@@ -102,7 +105,10 @@ setattr -mod -unset keep_hierarchy
 flatten
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# One tie cell for each constant pin, placed by its load: a single shared
+# tie cell drove 71 pins across the die at 1.3 ns slew.
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $buffer_master A Y
 tee -o $out_dir/synth_check.txt check -assert -mapped
 tee -o $out_dir/synth_stat.txt stat {*}$lib_args

@@ -14,10 +14,9 @@ module recip_divider (
   // the last), so the result appears 13 cycles after its divisor.
   localparam int STAGES = 12;
 
-  logic [22:0] divisor_q;
-  logic [22:0] stage_divisor   [STAGES-1];
-  logic [22:0] stage_remainder [STAGES-1];
-  logic [22:0] stage_quotient  [STAGES];
+  // Each stage's registers are declared inside its generate block, so that
+  // every flop keeps a name of its own through synthesis.
+  logic [22:0] divisor_held;
 
   // One restoring step: quotient bit and new remainder
   function automatic logic [23:0] divide_step(input logic [22:0] remainder, input logic [22:0] divisor_value);
@@ -31,7 +30,7 @@ module recip_divider (
   endfunction
 
   always_ff @(posedge clk) begin
-    divisor_q <= divisor;
+    divisor_held <= divisor;
   end
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : pipeline
@@ -41,15 +40,18 @@ module recip_divider (
     logic [22:0] quotient_in;
     logic [23:0] high_step;
     logic [23:0] low_step;
+    logic [22:0] divisor_q;
+    logic [22:0] remainder_q;
+    logic [22:0] quotient_q;
 
     if (stage == 0) begin : first
-      assign divisor_in   = divisor_q;
+      assign divisor_in   = divisor_held;
       assign remainder_in = 23'd512;
       assign quotient_in  = 23'd0;
     end else begin : later
-      assign divisor_in   = stage_divisor[stage-1];
-      assign remainder_in = stage_remainder[stage-1];
-      assign quotient_in  = stage_quotient[stage-1];
+      assign divisor_in   = pipeline[stage-1].divisor_q;
+      assign remainder_in = pipeline[stage-1].remainder_q;
+      assign quotient_in  = pipeline[stage-1].quotient_q;
     end
 
     assign high_step = divide_step(remainder_in, divisor_in);
@@ -57,18 +59,21 @@ module recip_divider (
 
     if (stage < STAGES - 1) begin : pair
       always_ff @(posedge clk) begin
-        stage_divisor[stage]   <= divisor_in;
-        stage_remainder[stage] <= low_step[22:0];
-        stage_quotient[stage]  <= {quotient_in[20:0], high_step[23], low_step[23]};
+        divisor_q   <= divisor_in;
+        remainder_q <= low_step[22:0];
+        quotient_q  <= {quotient_in[20:0], high_step[23], low_step[23]};
       end
     end else begin : single
+      // The last stage needs neither divisor nor remainder
+      assign divisor_q   = '0;
+      assign remainder_q = '0;
       always_ff @(posedge clk) begin
-        stage_quotient[stage] <= {quotient_in[21:0], high_step[23]};
+        quotient_q <= {quotient_in[21:0], high_step[23]};
       end
     end
 
   end
 
-  assign reciprocal = stage_quotient[STAGES-1];
+  assign reciprocal = pipeline[STAGES-1].quotient_q;
 
 endmodule

@@ -53,7 +53,7 @@ module spec_rx
   logic [1:0]   buffer_in_use;
   logic [1:0]   buffer_full;
   logic [1:0]   buffer_pilot;
-  param_set_t   buffer_params [2];
+  param_set_t [1:0] buffer_params;
   logic         buffer_free;
   logic         head_done;
 

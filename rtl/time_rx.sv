@@ -24,7 +24,7 @@ module time_rx (
 
   logic        take;
   logic        block_end;
-  logic [1:0]  granted [3];
+  logic [2:0][1:0] granted;
   logic [1:0]  granted_count;
   logic [1:0]  granted_count_next;
   logic [8:0]  sample_count;
