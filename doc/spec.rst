@@ -606,8 +606,8 @@ every item.
 
 The slice is one flat block. Its outline, macro rows, pins and clock entry are laid out by
 ``flow/floorplan.tcl`` and its power grid by ``flow/pdn.tcl``, both of which find the macros,
-ports and clock cells by query. The figures below are those of the current netlist at 4 trellis
-states, with 79,606 standard cells and 16 macros.
+ports and clock cells by query. The figures below are those of the frozen netlist at 4 trellis
+states (section 10.9), with 79,986 standard cells and 16 macros.
 
 10.1 Outline
 ------------
@@ -619,17 +619,17 @@ netlist are listed below.
 ==========================  ============
 Item                        Area (um2)
 ==========================  ============
-Standard cells              9,688.4
+Standard cells              9,712.5
 Macros (16)                 6,731.5
-Cells and macros            16,419.9
-Core for 53%                30,980.9
+Cells and macros            16,444.0
+Core for 53%                31,026.4
 ==========================  ============
 
 The core sits inside the die by 2.16 um on every side, which is eight rows and the grid that the
 rows and the M4 tracks share. For a die height H the core is (1.5 H - 4.32) x (H - 4.32) um, which
-reaches the target at H = 147.32 um. The height is taken in steps of 0.54 um (two rows), so that
+reaches the target at H = 147.42 um. The height is taken in steps of 0.54 um (two rows), so that
 the width 1.5 H is a whole number of 0.054 um sites. Of the two nearest heights, 146.88 um would give
-53.32% and 147.42 um gives 52.92%, so the larger one is used. The outline is listed below.
+53.40% and 147.42 um gives 53.00%, so the larger one is used. The outline is listed below.
 
 ==========================  =====================  =========================
 Dimension                   Die                    Core
@@ -637,7 +637,7 @@ Dimension                   Die                    Core
 Width x height (um)         221.13 x 147.42        216.81 x 143.10
 Area (um2)                  32,599.0               31,025.5
 Rows                                               530 rows of 4,015 sites
-Starting utilization                               52.92%
+Starting utilization                               53.00%
 ==========================  =====================  =========================
 
 The floorplan check holds the starting utilization to 53% within half a point.
@@ -648,15 +648,19 @@ The floorplan check holds the starting utilization to 53% within half a point.
 The macros stand in two rows in data-flow order from west to east. The north row holds the front
 end's stores (received spectra, weights, equalized halves) along the core's north edge, and the
 south row holds the detector's stores (forward, backward, a priori) on the core's south edge,
-so the units that use them fill the 57 um band between the rows. Every fakeram has its signal pins
+so the units that use them fill the band between the rows, 55.2 um high below the stacks and
+57.36 um elsewhere. Every fakeram has its signal pins
 on its west edge in M4, so a macro is mirrored about its vertical axis (MY) but never turned. Macros
 stand in pairs back to back. The west macro of a pair is mirrored, so both pin edges face one
 channel of 10.04 um (186 sites), which holds the hold buffers of the macro inputs and the wiring to
-the unit served. The six 128x64 macros stand in three stacks of two (43.2 um high).
+the unit served. The six 128x64 macros stand in three stacks of two, 2.16 um apart (45.36 um
+high): the first read-data pin of the 128x64 macro lies 48 nm above its lower edge, and on an
+abutted stack its M4 access broke the spacing rule against the macro below.
 
 The slots are listed below from west to east. Coordinates are in um from the die's lower left
-corner. The 42 um macros of the north row span y = 101.52 to 143.52 um, its stacks y = 101.52 to
-144.72 um, and the south row spans y = 2.16 to 44.16 um.
+corner. The 42 um macros of the north row span y = 101.52 to 143.52 um, its stacks y = 99.36 to
+144.72 um (lower macro to 120.96 um, upper from 123.12 um), and the south row spans y = 2.16 to
+44.16 um.
 
 =====  ==================================  =================  ===========  =======
 Row    Slot                                x (um)             Orientation  Channel
@@ -760,13 +764,16 @@ M2     Along rows  0.018       Row         Cell rails
 M5     Vertical    0.120       5.40        Straps across the rails and over every macro,
                                            joined to the macros' M4 supply bars
 M6     Horizontal  0.288       5.40        Straps
-M7     Vertical    0.544       21.60       Straps
-M8     Horizontal  1.600       21.60       Mesh, 7 straps each of VDD and VSS
-M9     Vertical    1.600       21.60       Mesh and block pins, 10 straps each of VDD
+M7     Vertical    0.544       10.80       Straps
+M8     Horizontal  2.000       10.80       Mesh, 13 straps each of VDD and VSS
+M9     Vertical    2.000       10.80       Mesh and block pins, 20 straps each of VDD
                                            and VSS over the full core height
 =====  ==========  ==========  ==========  ============================================
 
-VDD and VSS straps of one pair stand 3.2 um apart on M8 and M9. The vias from M6 to M7 and from M8
+VDD and VSS straps of one pair stand 3.2 um apart (centre to centre) on M8 and M9. M8 takes its
+greatest width, 2 um. The modem top's grid feeds the block at crossings of same-rail M8 and M9
+straps on a 43.2 um grid, every fourth strap of each rail, 15 points a rail; the static drop is
+judged from those points alone. The vias from M6 to M7 and from M8
 to M9 take a wider cut pitch (0.078 and 0.114 um) than the tool's default, which the kit's spacing
 rules require. Signals route on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry only the grid.
 
@@ -829,3 +836,21 @@ Scan                   516.5 ps         464.7 ps         10.7 ps          49.0 p
 
 Whether the decoder registers are clocked no later than the mean has not been checked. The
 sign-off run on the routed database judges every port.
+
+10.9 RTL Freeze
+---------------
+
+The RTL is frozen as of commit 8330c26, the last to change ``rtl/``: 4 trellis states, 16 macros, and
+79,986 standard cells after synthesis (``make synth``). The frozen netlist gives the outline below,
+at 53% starting utilization in a 3:2 rectangle (section 10.1).
+
+==========================  =====================  =========================
+Item                        Die                    Core
+==========================  =====================  =========================
+Width x height (um)         221.13 x 147.42        216.81 x 143.10
+Area (um2)                  32,599.0               31,025.5
+Starting utilization                               53.00%
+==========================  =====================  =========================
+
+After the freeze, a change to the RTL needs a reason from a report, a review or a failing test,
+named in its commit message.

@@ -172,6 +172,12 @@ set rows [dict create \
 # both pin edges face the shared channel between them.
 set edge_keepout 15.0
 set channel      [snap 10.0 $site_width up]
+
+# The 128x64 macro's first read-data pin lies 48 nm above its lower edge.
+# Abutted on the macro below, its M4 access ran into that macro's
+# obstruction (three spacing markers after routing), so stacked macros
+# stand one common grid apart.
+set stack_gap $common_grid
 set placed {}
 
 proc master_size {name} {
@@ -199,14 +205,14 @@ proc row_width {pairs} {
 # Places a row of pairs from x west to east; top aligns the slots' upper
 # edges at y, otherwise their lower edges sit at y.
 proc place_row {pairs x y top} {
-    global channel common_grid placed site_width
+    global channel common_grid placed site_width stack_gap
     foreach pair $pairs {
         foreach slot $pair orientation {MY R0} {
             if {![llength $slot]} {
                 continue
             }
             set x [snap $x $site_width up]
-            set stack_height 0.0
+            set stack_height [expr {([llength $slot] - 1) * $stack_gap}]
             foreach name $slot {
                 set stack_height [expr {$stack_height + [lindex [master_size $name] 1]}]
             }
@@ -214,7 +220,7 @@ proc place_row {pairs x y top} {
             foreach name $slot {
                 place_macro -macro_name $name -location [list $x $slot_y] -orientation $orientation -exact
                 lappend placed $name
-                set slot_y [expr {$slot_y + [lindex [master_size $name] 1]}]
+                set slot_y [expr {$slot_y + [lindex [master_size $name] 1] + $stack_gap}]
             }
             set x [expr {$x + [slot_width $slot] + ($orientation eq "MY" ? $channel : 0.0)}]
         }

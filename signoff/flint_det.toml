@@ -67,12 +67,12 @@ reason = "scan chains are stitched at placement, so the RTL scan ports carry no 
 # Power feed
 # ============================================================================
 
-# The modem top's grid meets the M9 mesh on a 43.2 um grid, every other
-# strap of each rail, so the drop is judged from those points alone and not
-# from every strap.
+# The modem top's grid meets the M9 mesh on a 43.2 um grid, at crossings of
+# same-rail M8 and M9 straps, every fourth strap of each rail, so the drop
+# is judged from those points alone and not from every strap.
 [power]
-sources.VDD = [["M9", 9.36, 30.96], ["M9", 9.36, 74.16], ["M9", 9.36, 117.36], ["M9", 52.56, 30.96], ["M9", 52.56, 74.16], ["M9", 52.56, 117.36], ["M9", 95.76, 30.96], ["M9", 95.76, 74.16], ["M9", 95.76, 117.36], ["M9", 138.96, 30.96], ["M9", 138.96, 74.16], ["M9", 138.96, 117.36], ["M9", 182.16, 30.96], ["M9", 182.16, 74.16], ["M9", 182.16, 117.36]]
-sources.VSS = [["M9", 27.76, 30.96], ["M9", 27.76, 74.16], ["M9", 27.76, 117.36], ["M9", 70.96, 30.96], ["M9", 70.96, 74.16], ["M9", 70.96, 117.36], ["M9", 114.16, 30.96], ["M9", 114.16, 74.16], ["M9", 114.16, 117.36], ["M9", 157.36, 30.96], ["M9", 157.36, 74.16], ["M9", 157.36, 117.36], ["M9", 200.56, 30.96], ["M9", 200.56, 74.16], ["M9", 200.56, 117.36]]
+sources.VDD = [["M9", 9.16, 30.76], ["M9", 9.16, 73.96], ["M9", 9.16, 117.16], ["M9", 52.36, 30.76], ["M9", 52.36, 73.96], ["M9", 52.36, 117.16], ["M9", 95.56, 30.76], ["M9", 95.56, 73.96], ["M9", 95.56, 117.16], ["M9", 138.76, 30.76], ["M9", 138.76, 73.96], ["M9", 138.76, 117.16], ["M9", 181.96, 30.76], ["M9", 181.96, 73.96], ["M9", 181.96, 117.16]]
+sources.VSS = [["M9", 27.56, 27.56], ["M9", 27.56, 70.76], ["M9", 27.56, 113.96], ["M9", 70.76, 27.56], ["M9", 70.76, 70.76], ["M9", 70.76, 113.96], ["M9", 113.96, 27.56], ["M9", 113.96, 70.76], ["M9", 113.96, 113.96], ["M9", 157.16, 27.56], ["M9", 157.16, 70.76], ["M9", 157.16, 113.96], ["M9", 200.36, 27.56], ["M9", 200.36, 70.76], ["M9", 200.36, 113.96]]
 
 # ============================================================================
 # Structure

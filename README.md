@@ -25,6 +25,14 @@ wide at SS (five endpoints), hold +4.0 ps at FF, insertion 334.5 / 332.9 ps, ske
 same three router markers. Sign-off has not yet been run on that database; the table below is
 the signed-off reading of route-first.
 
+## RTL freeze
+
+The RTL is frozen as of commit 8330c26 (doc/spec.rst, section 10.9): 4 trellis states, 16
+macros, 79,986 standard cells after synthesis. The frozen netlist gives a die of 221.13 x 147.42
+um (32,599.0 um2) and a core of 216.81 x 143.10 um (31,025.5 um2) at 53.00% starting utilization
+in a 3:2 rectangle. From here on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 ## Targets and results
 
 The figures below come from the runs named in the last column (runs/), on the RTL of commit
@@ -101,6 +109,5 @@ platform folder; no kit file is kept in this repository.
   (-10.6 ps, to be closed by an ECO on the routed database), rst_n slew, clock port buffers, IR
   drop on both rails, three M4 spacing markers where the 128x64 macros of a stack abut, and the
   RTL comparison (229 registers).
-- RTL freeze is not declared yet, and there is no ECO stage yet.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
