@@ -26,13 +26,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 
-# M7 to M9 at half the pitch of the feed grid, and M8 and M9 at the 2 um
-# that M8 allows: with 1.6 um straps every 21.6 um the upper mesh alone
-# dropped about 10 mV from the feed points at 0.4 ohm per square. Signal
-# routing barely uses M7, and M8 and M9 carry only the grid.
+# M7 to M9 carry almost no signal wires, so they take the feed's current.
+# M8 and M9 at 1.7 um every 5.4 um: the deck allows 2 um at most, and straps
+# over 1 um wide stand 1.0 um apart. The placed block dropped 29 mV on VDD
+# with 1.6 um M8 and M9 straps every 21.6 um, 16 mV with 2 um straps every
+# 10.8 um, and 13 mV with these.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.200 -pitch 10.80 -offset 3.800
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.200 -pitch 10.80 -offset 3.800
+add_pdn_stripe -grid core -layer M8 -width 1.700 -spacing 1.000 -pitch 5.40  -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.700 -spacing 1.000 -pitch 5.40  -offset 4.000
 
 # Vias
 # The kit's default arrays put V6 and V8 cuts closer than its rules allow,

@@ -68,11 +68,11 @@ reason = "scan chains are stitched at placement, so the RTL scan ports carry no 
 # ============================================================================
 
 # The modem top's grid meets the M9 mesh on a 43.2 um grid, at crossings of
-# same-rail M8 and M9 straps, every fourth strap of each rail, so the drop
-# is judged from those points alone and not from every strap.
+# same-rail M8 and M9 strap centres, every eighth strap of each rail, so the
+# drop is judged from those points alone and not from every strap.
 [power]
-sources.VDD = [["M9", 9.16, 30.76], ["M9", 9.16, 73.96], ["M9", 9.16, 117.16], ["M9", 52.36, 30.76], ["M9", 52.36, 73.96], ["M9", 52.36, 117.16], ["M9", 95.56, 30.76], ["M9", 95.56, 73.96], ["M9", 95.56, 117.16], ["M9", 138.76, 30.76], ["M9", 138.76, 73.96], ["M9", 138.76, 117.16], ["M9", 181.96, 30.76], ["M9", 181.96, 73.96], ["M9", 181.96, 117.16]]
-sources.VSS = [["M9", 27.56, 27.56], ["M9", 27.56, 70.76], ["M9", 27.56, 113.96], ["M9", 70.76, 27.56], ["M9", 70.76, 70.76], ["M9", 70.76, 113.96], ["M9", 113.96, 27.56], ["M9", 113.96, 70.76], ["M9", 113.96, 113.96], ["M9", 157.16, 27.56], ["M9", 157.16, 70.76], ["M9", 157.16, 113.96], ["M9", 200.36, 27.56], ["M9", 200.36, 70.76], ["M9", 200.36, 113.96]]
+sources.VDD = [["M9", 8.86, 30.46], ["M9", 8.86, 73.66], ["M9", 8.86, 116.86], ["M9", 52.06, 30.46], ["M9", 52.06, 73.66], ["M9", 52.06, 116.86], ["M9", 95.26, 30.46], ["M9", 95.26, 73.66], ["M9", 95.26, 116.86], ["M9", 138.46, 30.46], ["M9", 138.46, 73.66], ["M9", 138.46, 116.86], ["M9", 181.66, 30.46], ["M9", 181.66, 73.66], ["M9", 181.66, 116.86]]
+sources.VSS = [["M9", 27.76, 27.76], ["M9", 27.76, 70.96], ["M9", 27.76, 114.16], ["M9", 70.96, 27.76], ["M9", 70.96, 70.96], ["M9", 70.96, 114.16], ["M9", 114.16, 27.76], ["M9", 114.16, 70.96], ["M9", 114.16, 114.16], ["M9", 157.36, 27.76], ["M9", 157.36, 70.96], ["M9", 157.36, 114.16], ["M9", 200.56, 27.76], ["M9", 200.56, 70.96], ["M9", 200.56, 114.16]]
 
 # ============================================================================
 # Structure
