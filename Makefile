@@ -104,7 +104,7 @@ include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/flint_det.toml
 
-.PHONY: model-tests clock-tests system-tests scan-tests ci signoff
+.PHONY: model-tests clock-tests system-tests scan-tests ci ci-function ci-layout signoff
 
 model-tests:
 	python3 model/test_model.py
@@ -119,11 +119,16 @@ system-tests:
 scan-tests: detail_place
 	python3 tests/scan/run_scan_tests.py
 
-# CI: lock, design, bench and mutants, the own simulations, the flow through
-# global placement with its floorplan check, and the early sign-off run on
-# the placed database
-ci: model-tests clock-tests system-tests ci-place scan-tests
+# CI: lock, design, bench and mutants with the own simulations, beside the
+# flow through placement with its floorplan check, the scan shift and the
+# early sign-off run on the placed database. The two halves run as two jobs.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: model-tests clock-tests system-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-layout: ci-place scan-tests
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
 
 # The full rebuild and sign-off, outside CI
