@@ -26,10 +26,28 @@ $(eval $(call stage,global_route,cts,flow/route.tcl $(BACKEND_COMMON),global,$(B
 $(eval $(call stage,detail_route,global_route,flow/route.tcl $(BACKEND_COMMON),detail,$(BUILD_DIR)/8_route.odb,PASS=detail $(OPENROAD) flow/route.tcl))
 
 # ============================================================================
+# Timing repair on the routed database
+# ============================================================================
+
+# Extraction, repair in each functional mode on extracted wires, then one
+# reroute of the changed nets, then the timing of each mode on a fresh
+# extraction
+$(eval $(call stage,eco_extract,detail_route,flow/eco.tcl $(BACKEND_COMMON),extract,$(BUILD_DIR)/8_route.spef,PASS=extract $(OPENROAD) flow/eco.tcl))
+$(eval $(call stage,eco_wide,eco_extract,flow/eco.tcl $(BACKEND_COMMON),wide,$(BUILD_DIR)/8_eco_wide.odb,PASS=wide $(OPENROAD) flow/eco.tcl))
+$(eval $(call stage,eco_narrow,eco_wide,flow/eco.tcl $(BACKEND_COMMON),narrow,$(BUILD_DIR)/8_eco_narrow.odb,PASS=narrow $(OPENROAD) flow/eco.tcl))
+$(eval $(call stage,eco,eco_narrow,flow/eco.tcl $(BACKEND_COMMON),route,$(BUILD_DIR)/8_eco.odb,PASS=route $(OPENROAD) flow/eco.tcl))
+
+# $(1) mode
+define eco_timing
+$(eval $(call stage,timing-eco-$(1),eco,flow/eco.tcl $(BACKEND_COMMON),check $(1),$(BUILD_DIR)/8_eco_$(1).json,PASS=check MODE=$(1) $(OPENROAD) flow/eco.tcl))
+endef
+$(foreach mode,$(MODES),$(eval $(call eco_timing,$(mode))))
+
+# ============================================================================
 # Final views and reports
 # ============================================================================
 
-$(eval $(call stage,finish,detail_route,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
+$(eval $(call stage,finish,eco,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
 
 # $(1) mode
 define final_timing
@@ -58,4 +76,4 @@ cell-mix: finish
 
 route: detail_route clock-targets-cts
 
-final: finish $(foreach mode,$(MODES),timing-final-$(mode)) clock-targets-final cell-mix
+final: finish $(foreach mode,$(MODES),timing-eco-$(mode) timing-final-$(mode)) clock-targets-final cell-mix
