@@ -267,6 +267,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Slew, capacitance and fanout on the extracted wires: gates that drive
+# long routed wires broke the slew limit that the estimates had met (seven
+# nets on route-third's database, mended with eight buffers)
+repair_design -verbose
+
 # Setup at SS, by sizing first and only then with new buffers. Buffer
 # removal is left out: its slew estimate reads the global routes, which
 # crashed on the routed database (signal 11 in getPinGridPositions).
