@@ -243,22 +243,36 @@ set source [expr {$mode eq "wide" ? "8_route" : "8_eco_wide"}]
 # its checkpoint.
 open_mode $source $mode $build_dir/$source.spef
 
+report_corners "Before repair, mode $mode,"
+
+# A mode that meets both margins after the pass before keeps the database
+# as it is. The nets that the wide pass adds have no global route yet, and
+# the router then reports none for the whole database.
+lassign [corner_figures SS] setup_ss
+lassign [corner_figures FF] setup_ff tns_ff hold_ff
+if {$mode ne "wide" && $setup_ss >= $setup_margin && $hold_ff >= $hold_margin} {
+    puts "Mode $mode meets its margins: no repair"
+    save_checkpoint 8_eco_$mode
+    exit
+}
+
 # The global router loads the routes of the database on its first query.
 # A cell swapped before that crashes its database callback (signal 11 in
 # addDirtyNet).
 if {![grt::have_routes]} {
     error "$source holds no global routes"
 }
-report_corners "Before repair, mode $mode,"
 
 set cells_before [cell_state]
 set nets_before  [net_pins]
 
 # Nets that repair changes take placement estimates; the others keep their
-# extracted wires. The global routes are left to the route pass: on the
-# routed database they no longer match every net's pins, and estimates from
-# them stop the repair (RSZ-0074).
+# extracted wires. Estimates from the global routes stop the repair on the
+# routed database (RSZ-0074), since those no longer match every net's pins.
+# The incremental global route runs around the repair, so that the nets it
+# adds get routes of their own.
 est::set_parasitics_src placement
+global_route -start_incremental
 
 # Fill comes after this stage, so the routed database holds none
 foreach inst [[ord::get_db_block] getInsts] {
@@ -290,6 +304,12 @@ if {$hold < 0} {
 
 legalize_changes $cells_before
 mark_changed_nets $cells_before $nets_before
+global_route -end_incremental -congestion_report_file $build_dir/8_eco_${mode}_congestion.rpt
+foreach net [[ord::get_db_block] getNets] {
+    if {[odb::dbBoolProperty_find $net eco_changed] ne "NULL" && ![llength [$net getGuides]]} {
+        error "changed net [$net getName] has no global route"
+    }
+}
 
 report_corners "After repair, mode $mode, old wires,"
 check_constrained
@@ -322,30 +342,34 @@ open_corners 8_eco_narrow
 set_parasitics
 set block [ord::get_db_block]
 
-if {![grt::have_routes]} {
-    error "8_eco_narrow holds no global routes"
+# Every net but those marked has its global route from the routed database
+set missing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[odb::dbBoolProperty_find $net eco_changed] ne "NULL"} continue
+    if {![llength [$net getGuides]]} {
+        incr missing
+    }
+}
+if {$missing} {
+    error "$missing unchanged nets of 8_eco_narrow have no global route"
 }
 
-# The changed nets lose their wires and are routed again globally, around
-# the routes of the others
-global_route -start_incremental
+# The changed nets, globally routed in their repair pass, lose their wires
 set rerouted 0
 foreach net [$block getNets] {
     if {[odb::dbBoolProperty_find $net eco_changed] eq "NULL"} continue
+    if {![llength [$net getGuides]]} {
+        error "changed net [$net getName] has no global route"
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    grt::add_net_to_route $net
     incr rerouted
 }
-global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
 puts "Nets to reroute: $rerouted"
-foreach net [$block getNets] {
-    if {[odb::dbBoolProperty_find $net eco_changed] ne "NULL" && ![llength [$net getGuides]]} {
-        error "changed net [$net getName] has no global route"
-    }
-}
 
 # An illegal placement stops the pass before the long route
 check_placement_legal
