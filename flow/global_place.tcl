@@ -31,6 +31,30 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Removes the cells that drive a net with no load and no port, and so on
+# up through their inputs
+proc remove_dead_drivers {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_drivers $input
+    }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -69,23 +93,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # The RTL ties the scan outputs low until the chains exist
+    # The RTL ties the scan outputs low until the chains exist, through a
+    # tie cell and the buffer that synthesis puts before each output port
     set tie_net [$scan_out getNet]
     $scan_out connect $net
-    if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
-        set loads 0
-        foreach iterm [$tie_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        if {!$loads} {
-            foreach iterm [$tie_net getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    remove_dead_drivers $tie_net
     lappend lengths [llength $order]
 }
 puts "Scan chains: $chains, lengths [lsort -integer -unique $lengths], $total flops"

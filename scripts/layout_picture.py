@@ -4,6 +4,8 @@
 #
 # Run with: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE.def -rd png=FILE.png
 # The DEF is written by OpenROAD from the database; the LEF views come from the kit.
+# With -rd show=M2,M3,... only those layers are drawn: on a routed block the
+# M8 and M9 mesh and the fill would hide everything below them.
 
 import glob
 import os
@@ -32,5 +34,14 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).set_cell(layout.top_cell().cell_index())
 view.max_hier()
 view.add_missing_layers()
+shown = [name for name in globals().get("show", "").split(",") if name]
+if shown:
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        node.visible = node.source_name in shown
+        layers.next()
+    if not any(layout.get_info(index).name in shown for index in layout.layer_indexes()):
+        raise RuntimeError("none of the layers %s is in the layout" % shown)
 view.zoom_fit()
 view.save_image(png, 900, 620)
