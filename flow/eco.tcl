@@ -74,11 +74,11 @@ proc extract_to {spef} {
 
 # Constraints first, then parasitics, since a set_load on the ports after
 # parasitics crashes the timer
-proc open_mode {name mode spef} {
+proc open_mode {name mode spef {free_scan_enable 0}} {
     open_corners $name
     set_parasitics
     set ::clock_tree_built 1
-    read_mode_constraints $mode
+    read_mode_constraints $mode $free_scan_enable
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
@@ -241,7 +241,10 @@ set source [expr {$mode eq "wide" ? "8_route" : "8_eco_wide"}]
 
 # The parasitics come from the pass before; each pass extracts only after
 # its checkpoint.
-open_mode $source $mode $build_dir/$source.spef
+# scan_en is left free, so that repair_design sees its nets, and held low
+# again before the timing repair
+open_mode $source $mode $build_dir/$source.spef 1
+set_case_analysis 0 [get_ports scan_en]
 
 report_corners "Before repair, mode $mode,"
 
@@ -283,8 +286,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Slew, capacitance and fanout on the extracted wires: gates that drive
 # long routed wires broke the slew limit that the estimates had met (seven
-# nets on route-third's database, mended with eight buffers)
-repair_design -verbose
+# nets on route-third's database, mended with eight buffers). The scan
+# enable nets count too: held by case analysis, they were passed over, and
+# 26 of their pins read 0.327 ns at FF against 0.32 in sign-off. The 5%
+# margin covers the difference between this extraction and sign-off's.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup at SS, by sizing first and only then with new buffers. Buffer
 # removal is left out: its slew estimate reads the global routes, which
