@@ -40,3 +40,12 @@ route-third,2026-12-23,8abc936,8_global_route wide,-3.4,-8.1,8.2,0,,78679,10252.
 route-third,2026-12-23,8abc936,final wide SS/FF,-3.6,-17.6,4.0,0,3,78679,10252.5
 route-third,2026-12-23,8abc936,final narrow SS/FF,405.7,0.0,4.0,0,3,78679,10252.5
 route-third,2026-12-23,8abc936,final shift SS/FF,1007.0,0.0,4.0,0,3,78679,10252.5
+route-fourth,2026-12-23,1932f4b,5_global_place wide,78.9,0.0,,,,,
+route-fourth,2026-12-23,1932f4b,6_detail_place wide,3.5,0.0,30.5,,,,
+route-fourth,2026-12-23,1932f4b,7_cts wide SS/FF,24.1,0.0,8.0,,,77174,
+route-fourth,2026-12-23,1932f4b,8_global_route wide SS/FF,7.6,0.0,9.4,0,,78208,
+route-fourth,2026-12-23,1932f4b,8_route wide,,,,0,0,79203,
+route-fourth,2026-12-23,1932f4b,8_eco wide SS/FF (before repair),19.2,0.0,-5.3,0,0,79203,
+route-fourth,2026-12-23,1932f4b,final wide SS/FF,19.7,0.0,2.1,0,0,79252,10292.5
+route-fourth,2026-12-23,1932f4b,final narrow SS/FF,369.9,0.0,2.1,0,0,79252,10292.5
+route-fourth,2026-12-23,1932f4b,final shift SS/FF,1017.3,0.0,2.1,0,0,79252,10292.5
