@@ -155,20 +155,25 @@ own mode, because the one tree inside the slice serves both rates.
 5. Power Feed
 =============
 
-The block's VDD and VSS pins are its M9 straps, 1.6 um wide, which run over the full core height
-(y = 2.151 to 145.269 um). Their left edges stand at x = 8.56 + 21.6 k um for VDD and
-x = 5.36 + 21.6 k um for VSS, with k = 0 to 9. The top's grid meets the block by M9 straps laid over
-these straps. M1 to M8 are blocked over the whole outline, so the top's M8 straps stop at the
-block's edge.
+The block's VDD and VSS pins are its M9 straps, 1.7 um wide, which run over the full core height
+(y = 2.151 to 145.269 um). Their left edges stand at x = 8.01 + 5.4 k um for VDD (k = 0 to 38) and
+x = 5.31 + 5.4 k um for VSS (k = 0 to 39), 1.0 um apart. The M8 straps below them follow the same
+pattern across the core width. The top's grid meets the block by M9 straps laid over these straps.
+M1 to M8 are blocked over the whole outline, so the top's M8 straps stop at the block's edge.
+
+The static drop of the slice is judged with the block fed at 15 points a rail on a 43.2 um grid,
+every eighth strap, at crossings of same-rail M8 and M9 straps: VDD at x = 8.86 + 43.2 i um,
+y = 30.46, 73.66 and 116.86 um, and VSS at x = 27.76 + 43.2 i um, y = 27.76, 70.96 and 114.16 um,
+with i = 0 to 4. The top's grid must feed the block at least at those points.
 
 6. IR-Drop Share
 ================
 
 Static IR drop adds up over the levels, so the top and the slice share it. The slice takes 3% of
-each rail, measured from its M9 pins, where the top's grid feeds it, to every cell, with 1.5 mW for
-each of its 16 macros at 800 MHz. The drop of the top's own grid and bumps down to those pins comes
-on top of that and is the top's budget. The slice's drop is judged by the sign-off run on the final
-database and is not yet recorded.
+each rail, measured from the feed points of section 5 to every cell. The drop of the top's own grid
+and bumps down to those points comes on top of that and is the top's budget. The sign-off run on
+the database of run route-fourth read 2.02% on VDD (12.7 mV) and 2.10% on VSS (13.2 mV), worst at
+the equalizer stores, on 84.3 mW of workload power, of which the macros' Liberty views give 60.6 mW.
 
 7. Estimates
 ============
@@ -177,8 +182,8 @@ The fakeram macros have a typical timing view only. It is used at both corners w
 10% either way, so every internal path through a macro is an estimate. No port path passes a macro,
 because every port is registered at the block edge, so the timing models do not depend on the
 macro views. The macros ship no layout, so their cells in the GDS are empty, and the layout checks
-see only their abstracts. The 1.5 mW of each macro in the IR-drop analysis is the requirement's
-figure, not a measurement.
+see only their abstracts. The macros' power in the IR-drop analysis comes from their Liberty views
+(60.6 mW in all on the workload), not from a measurement.
 
 ``flow/views.tcl`` has so far run on the globally routed database, with estimated wires in place
 of the extracted ones. The abstract and both timing models were read back, and the SDC files read

@@ -765,14 +765,14 @@ M5     Vertical    0.120       5.40        Straps across the rails and over ever
                                            joined to the macros' M4 supply bars
 M6     Horizontal  0.288       5.40        Straps
 M7     Vertical    0.544       10.80       Straps
-M8     Horizontal  2.000       10.80       Mesh, 13 straps each of VDD and VSS
-M9     Vertical    2.000       10.80       Mesh and block pins, 20 straps each of VDD
-                                           and VSS over the full core height
+M8     Horizontal  1.700       5.40        Mesh, 26 straps each of VDD and VSS
+M9     Vertical    1.700       5.40        Mesh and block pins, 39 straps of VDD and
+                                           40 of VSS over the full core height
 =====  ==========  ==========  ==========  ============================================
 
-VDD and VSS straps of one pair stand 3.2 um apart (centre to centre) on M8 and M9. M8 takes its
-greatest width, 2 um. The modem top's grid feeds the block at crossings of same-rail M8 and M9
-straps on a 43.2 um grid, every fourth strap of each rail, 15 points a rail; the static drop is
+VDD and VSS straps stand 1.0 um apart on M8 and M9, the spacing that straps over 1 um wide need,
+below the deck's greatest width of 2 um. The modem top's grid feeds the block at crossings of same-rail M8 and M9
+straps on a 43.2 um grid, every eighth strap of each rail, 15 points a rail; the static drop is
 judged from those points alone. The vias from M6 to M7 and from M8
 to M9 take a wider cut pitch (0.078 and 0.114 um) than the tool's default, which the kit's spacing
 rules require. Signals route on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry only the grid.
