@@ -288,10 +288,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # long routed wires broke the slew limit that the estimates had met (seven
 # nets on route-third's database, mended with eight buffers). The scan
 # enable nets count too: held by case analysis, they were passed over, and
-# 26 of their pins read 0.327 ns at FF against 0.32 in sign-off. The 5%
-# margin covers the difference between this extraction and sign-off's.
+# 26 of their pins read 0.327 ns at FF against 0.32 in sign-off. Repair
+# judges the nets it buffers on estimated wires: a scan enable net that it
+# rebuffered to the 5% margin read 0.330 ns once routed, 9% over its
+# estimate, so the margin is 15%.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -verbose
+repair_design -slew_margin 15 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup at SS, by sizing first and only then with new buffers. Buffer
