@@ -45,7 +45,7 @@ router then reported none for the database. The repair now runs inside an
 incremental global route.
 
 Own targets on the final extracted database (``scripts/clock_targets.tcl``,
-SS with the 5% late derate): insertion 342.0 ps (wide) and 340.0 ps
+SS with the 5% late derate, first ECO): insertion 342.0 ps (wide) and 340.0 ps
 (narrow) against 350, skew 51.4 ps against 80, branch mismatch 0.3 ps
 against 20, 16 of 16 macro clock pins on the register tree. On placement
 estimates after the tree the wide insertion read 351.7 ps; the latest 24
@@ -55,3 +55,17 @@ left between the north macros and the core's north edge. SLVT is 22.4% of
 
 Left in the database: 16 tie cells that drive nothing, left when the scan
 outputs were rewired (fixed in the flow of commit 5ddc32e, after this run).
+
+Second ECO
+----------
+
+The ECO stage of commit ca5c139 (``scan_en`` free while repair_design runs,
+5% slew margin) ran again on a copy of the same routed database. Its
+passes and the finish passes were called as the stage rule calls them but
+outside make, since the later change to global placement (commit 5ddc32e)
+would have restarted the whole run. It added 10 buffers in 8 nets, rerouted 20 nets with no
+marker, and gave setup +19.9 ps (wide, SS) and hold +2.1 ps (FF).
+Sign-off on it (``--record``) ends SIGNOFF OPEN with 27 checks passed; the
+one open item is the slew of 18 scan-enable pins at FF, worst 0.330 ns
+against 0.32. The net that repair rebuffered, ``net7107`` (a BUFx24 with
+62 loads), read 0.330 ns routed where the estimate had met 0.304 ns.

@@ -49,3 +49,6 @@ route-fourth,2026-12-23,1932f4b,8_eco wide SS/FF (before repair),19.2,0.0,-5.3,0
 route-fourth,2026-12-23,1932f4b,final wide SS/FF,19.7,0.0,2.1,0,0,79252,10292.5
 route-fourth,2026-12-23,1932f4b,final narrow SS/FF,369.9,0.0,2.1,0,0,79252,10292.5
 route-fourth,2026-12-23,1932f4b,final shift SS/FF,1017.3,0.0,2.1,0,0,79252,10292.5
+route-fourth-eco2,2026-12-23,ca5c139,final wide SS/FF,19.9,0.0,2.1,0,0,79255,10293.5
+route-fourth-eco2,2026-12-23,ca5c139,final narrow SS/FF,369.9,0.0,2.1,0,0,79255,10293.5
+route-fourth-eco2,2026-12-23,ca5c139,final shift SS/FF,1017.3,0.0,2.1,0,0,79255,10293.5

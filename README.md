@@ -7,23 +7,21 @@ Q rails of the time samples that the shared transform engine returns. Two blocks
 once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three modes (`wide`,
 `narrow`, scan `shift`) on one layout.
 
-![Placed layout](runs/img/layout.png)
+![Routed layout](runs/img/layout_routed.png)
 
-**Status: not signed off.** The first routed database (run route-first, with the flow scripts
-committed in 2cff544) gives SIGNOFF FAIL with 22 checks passed (runs/signoff-first.rst): DRC, LVS, equivalence,
-gate-level simulation, placement, grid, macros, power and corners pass, while setup in wide (-10.6 ps, one endpoint), slew on the rst_n net, clock
-port buffers, static IR drop, three routing markers and the RTL comparison are open. Each miss
-stands in `signoff/pending` with its figure and cause.
+The picture shows the routed database of run route-fourth: M3 (dark blue), M4 and M5 wires and the
+macros' M4 obstructions (hatched); the M6 to M9 grid and the cell outlines are not drawn. The north
+row holds the front end's stores (received spectra, weights, the three equalized stacks), the south
+row the forward and backward metric stores, the clock entry gap and the a priori stores. The placed
+picture of an earlier run is `runs/img/layout.png`.
 
-The picture shows the placed design (run channel-blockages): the north row holds the front end's
-stores (received spectra, weights, equalized stacks), the south row the forward and backward
-metric stores, the clock entry gap and the a priori stores.
-
-The flow as committed now adds clock port buffers, fixed macro clock buffers and a 10/15 ps hold
-margin (run route-third, runs/route-third.rst): its own extracted reports give setup -3.6 ps in
-wide at SS (five endpoints), hold +4.0 ps at FF, insertion 334.5 / 332.9 ps, skew 43.4 ps and the
-same three router markers. Sign-off has not yet been run on that database; the table below is
-the signed-off reading of route-first.
+**Status: not signed off.** Sign-off on the routed database of run route-fourth after its second
+ECO (flow of commit ca5c139 for the ECO, 889119e for every stage before it; runs/route-fourth.rst)
+ends in SIGNOFF OPEN with 27 checks passed and one open: `electrical`, where 18 scan-enable pins
+read up to 0.330 ns of slew at FF against 0.32. Setup, hold, IR drop, routing, DRC, LVS, the
+equivalence and RTL comparisons and the gate-level benches pass. The open item stands in
+`signoff/pending` with its cause; the ECO stage as committed now (a7f54c1) repairs with a 15% slew
+margin, which has not yet run on a routed database.
 
 ## RTL freeze
 
@@ -35,31 +33,33 @@ failing test, named in its commit.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (runs/), on the RTL of commit
-d8fb9dd (4 trellis states), which is unchanged since.
+The figures below come from the runs named in the last column (runs/), on the frozen RTL. Sign-off
+figures are those of the run on route-fourth after its second ECO (runs/signoff.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per block | at most 2,200 | 2,088 | bench workload |
-| Bench on RTL, 12 runs bit-exact against the model | pass | PASS | signoff --only bench |
-| Coverage of lines and branches | 90% | PASS | signoff --only coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
-| Gate-level bench, synthesized and final netlists | pass | PASS, 24 of 24 | route-first, signoff gatesim |
-| Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 10 switches, bit-exact | tests/system |
-| Scan shift through every chain | 16 chains | 16 of 436 flops, pass | tests/scan |
-| Cells after synthesis (4 states) | about 52,000 planned | 79,606 | runs/synth_states.rst |
-| Starting utilization, 3:2 outline | 53% | 52.92%, 221.13 x 147.42 um die | runs/first-place.rst |
-| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +60.8 ps | channel-blockages |
-| Setup after routing, SS, wide / narrow / shift | 0 | -10.6 / +400.4 / +1015.3 ps | route-first |
-| Hold after routing, FF | 0 | +0.3 ps | route-first |
-| SLVT share of cells | at most 28% | 23.1% | route-first |
-| Insertion delay, wide / narrow | at most 350 ps | 303.8 / 301.2 ps | route-first |
-| Skew, both functional modes | at most 80 ps | 42.1 ps | route-first |
-| Branch mismatch into the rate mux | at most 20 ps | 0.7 ps | route-first |
-| Routing overflow, router markers | 0 | 0, 3 | route-first |
-| Static IR drop, VDD / VSS | at most 3% | 4.69% / 12.3% | route-first, signoff ir |
-| DRC, LVS | clean | PASS, PASS | route-first, signoff drc, lvs |
-| Power on the workload, SS | (recorded) | 84.1 mW | route-first, signoff power |
+| Throughput, cycles per block | at most 2,200 | 2,088 | signoff bench |
+| Bench on RTL, 12 runs bit-exact against the model | pass | PASS, 17 of 17 items | signoff bench |
+| Coverage of lines and branches | 90% | 99.5% / 98.4% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| Gate-level bench, synthesized and final netlists | pass | PASS, 24 of 24 | signoff gatesim |
+| Final netlist against the RTL and the synthesized netlist | pass | PASS, PASS | signoff rtl, equiv |
+| Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 10 switches, bit-exact | tests/system (152 checks) |
+| Scan shift through every chain | 16 chains | 16 chains of 435 or 436 flops, pass | tests/scan |
+| Cells after synthesis (4 states) | about 52,000 planned | 79,986 (signoff counts 79,970) | make synth |
+| Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die | route-fourth |
+| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +3.5 ps | route-fourth |
+| Setup after routing, SS, wide / narrow / shift | 0 | +19.9 / +369.9 / +1017.3 ps | signoff slack, flow reports |
+| Hold after routing, FF, every mode | 0 | +2.1 ps | signoff slack |
+| Slew at every corner | at most 0.32 ns | 0.330 ns at FF on 18 scan-enable pins | signoff electrical (open) |
+| SLVT share of cells | at most 28% | 22.4% | scripts/cell_mix.py |
+| Insertion delay, wide / narrow | at most 350 ps | 342.1 / 340.1 ps | scripts/clock_targets.tcl |
+| Skew, both functional modes | at most 80 ps | 51.0 ps | scripts/clock_targets.tcl |
+| Branch mismatch into the rate mux | at most 20 ps | 0.3 ps | scripts/clock_targets.tcl |
+| Routing overflow, router markers | 0 | 0, 0 | route-fourth, signoff routing |
+| Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | signoff ir |
+| DRC, LVS | clean | PASS, PASS | signoff drc, lvs |
+| Power on the workload | (recorded) | 84.3 mW, 60.6 mW of it in the macros | signoff power |
 
 ## Building
 
@@ -69,13 +69,22 @@ checkpoint under `build/flint_det/` and runs again only when the content of its 
 ```
 make synth floorplan scan pdn global_place detail_place   # through placement
 make place                                                # the same, with timing and floorplan checks
+make route                                                # clock tree, global and detailed routing
+make final                                                # ECO on the routed database, fill, GDS, reports
+make views                                                # abstract, timing models and constraints
 make ci                                                   # the checks of continuous integration
+signoff run signoff/flint_det.toml                        # the sign-off run on build/flint_det
 ```
 
+The ECO stages (`eco_extract`, `eco_wide`, `eco_narrow`, `eco`, flow/eco.tcl) repair slew, setup
+at SS and hold at FF on the extracted wires of the routed database and reroute only the nets they
+change. A whole run takes about two hours on 8 threads, of it 45 minutes in detailed routing
+(peak 26 GB) and 25 in the ECO.
+
 The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
-model, clock, whole-top and scan tests, the flow through placement with the floorplan check, and
-`signoff run --only lock,design,bench,coverage,mutants` and `--early`; it takes about 40 minutes
-on this machine, over the 20 minutes aimed at, mostly in global placement and the mutants.
+model, clock, whole-top and scan tests and `signoff run --only lock,design,bench,coverage,mutants`
+beside the flow through placement with the floorplan check and `--early`, as two make jobs; it took
+22 minutes on a fresh clone with an empty HOME (commit 81455f9), against the 20 aimed at.
 
 ## Tools
 
@@ -103,11 +112,16 @@ platform folder; no kit file is kept in this repository.
 
 ## Open items
 
+- Slew at FF on 18 scan-enable pins (0.330 ns against 0.32), the one item open in sign-off; the
+  ECO stage now repairs with a 15% margin, not yet run on a routed database.
 - The trellis runs with 4 states, the size nearest the planned cell count. The slice then holds
-  16 macros, not 19, and is still 53% over the planned 52,000 cells (runs/synth_states.rst).
-- The misses of the first sign-off run, each with its cause in `signoff/pending`: setup in wide
-  (-10.6 ps, to be closed by an ECO on the routed database), rst_n slew, clock port buffers, IR
-  drop on both rails, three M4 spacing markers where the 128x64 macros of a stack abut, and the
-  RTL comparison (229 registers).
+  16 macros, not 19, and is still 54% over the planned 52,000 cells (runs/synth_states.rst).
+- The two rows between the north macros and the core's north edge take cells, and the latest
+  clock leaf sits there (342.1 ps of the 350 ps insertion budget). A placement blockage over them
+  clashed with the taps in those rows (DPL-0004 in a trial run), so they are still open.
+- The routed database of route-fourth still holds 16 tie cells that drive nothing, left from the
+  scan outputs; the flow removes them since commit 5ddc32e, which has not yet run through routing.
+- Three mutants survive (two in all logic, one in control); they are judged unreachable from the
+  ports by reading, which no proof backs.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
