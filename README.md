@@ -121,7 +121,8 @@ platform folder; no kit file is kept in this repository.
   clashed with the taps in those rows (DPL-0004 in a trial run), so they are still open.
 - The routed database of route-fourth still holds 16 tie cells that drive nothing, left from the
   scan outputs; the flow removes them since commit 5ddc32e, which has not yet run through routing.
-- Three mutants survive (two in all logic, one in control); they are judged unreachable from the
-  ports by reading, which no proof backs.
+- Three mutants survive (two in all logic, one in control). One is equivalent and two cannot reach
+  a port under the controller's schedule, by reading and by bench runs with the mutations applied
+  by hand (runs/mutant-survivors.rst). No test can catch them and no formal proof backs them.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
