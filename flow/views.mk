@@ -49,3 +49,19 @@ views-layout: finish
 
 views: views-abstract views-liberty-SS views-liberty-FF $(foreach mode,$(MODES),views-sdc-$(mode)) views-layout
 	@ls -l $(VIEWS_DIR)
+
+# ============================================================================
+# Read back
+# ============================================================================
+
+.PHONY: check-views
+
+# The abstract and models against the pin list, and each mode's written
+# constraints against the slack of the final reports
+check-views: views $(foreach mode,$(MODES),timing-final-$(mode))
+	PASS=models $(OPENROAD) scripts/check_views.tcl > $(LOG_DIR)/check-views-models.log 2>&1 || { grep -E '^(PASS|FAIL|Error)' $(LOG_DIR)/check-views-models.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(LOG_DIR)/check-views-models.log
+	@for mode in $(MODES); do \
+		PASS=constraints MODE=$$mode $(OPENROAD) scripts/check_views.tcl > $(LOG_DIR)/check-views-$$mode.log 2>&1 || { grep -E '^(PASS|FAIL|Error)' $(LOG_DIR)/check-views-$$mode.log; exit 1; }; \
+		grep -E '^(PASS|FAIL)' $(LOG_DIR)/check-views-$$mode.log; \
+	done
