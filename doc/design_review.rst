@@ -64,16 +64,17 @@ S5   One front-end parameter set cannot serve two          High     Each receive
 2. Runs of the Layout Findings
 ==============================
 
-R11, R12 and R13 are judged on routed databases. The figures below come from run route-fourth
-after its second ECO and its sign-off run (runs/route-fourth.rst).
+R11, R12 and R13 are judged on routed databases. The figures below come from run route-fifth
+and its passing sign-off run (runs/route-fifth.rst).
 
 ==== ===================================================================================================
 ID   Result
 ==== ===================================================================================================
 R11  ``scripts/clock_targets.tcl`` on the extracted wires at SS with the 5% late derate: insertion
-     342.1 ps (wide) and 340.1 ps (narrow) against 350, skew 51.0 ps against 80, branch mismatch
-     0.3 ps against 20. On placement estimates after the tree the wide insertion read 351.7 ps.
+     340.3 ps (wide) and 338.1 ps (narrow) against 350, skew 48.9 ps against 80, branch mismatch
+     0.5 ps against 20. On placement estimates after the tree the wide insertion read 351.7 ps
+     (route-fourth).
 R12  Sign-off ``slack`` passes in every mode and corner, the ``dec_`` ports included: worst setup
-     +19.9 ps (wide, SS), worst hold +2.1 ps (FF).
+     +20.3 ps (wide, SS), worst hold +2.6 ps (FF).
 R13  Sign-off ``ir`` with the 15 feed points of each rail: VDD 2.02%, VSS 2.10% against 3%.
 ==== ===================================================================================================

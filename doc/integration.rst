@@ -172,7 +172,7 @@ with i = 0 to 4. The top's grid must feed the block at least at those points.
 Static IR drop adds up over the levels, so the top and the slice share it. The slice takes 3% of
 each rail, measured from the feed points of section 5 to every cell. The drop of the top's own grid
 and bumps down to those points comes on top of that and is the top's budget. The sign-off run on
-the database of run route-fourth read 2.02% on VDD (12.7 mV) and 2.10% on VSS (13.2 mV), worst at
+the final database of run route-fifth read 2.02% on VDD (12.7 mV) and 2.10% on VSS (13.2 mV), worst at
 the equalizer stores, on 84.3 mW of workload power, of which the macros' Liberty views give 60.6 mW.
 
 7. Estimates
@@ -185,7 +185,8 @@ macro views. The macros ship no layout, so their cells in the GDS are empty, and
 see only their abstracts. The macros' power in the IR-drop analysis comes from their Liberty views
 (60.6 mW in all on the workload), not from a measurement.
 
-``flow/views.tcl`` has so far run on the globally routed database, with estimated wires in place
-of the extracted ones. The abstract and both timing models were read back, and the SDC files read
-back without a warning and gave the same worst slack as the constraints they were written from.
-The views of the final database, and the copies of its GDS and SPEF, have not yet been made.
+The views of run route-fifth were written from its final database by ``make views``, with the
+copies of its GDS and SPEF. ``make check-views`` read them back: the abstract and both timing
+models hold the 300 ports of the pin list, and each mode's SDC reads without a warning and gives
+the final reports' worst setup and hold at both corners to 0.1 ps. The timing models have not been
+compared with flat timing of the netlist at a top.

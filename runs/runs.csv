@@ -52,3 +52,11 @@ route-fourth,2026-12-23,1932f4b,final shift SS/FF,1017.3,0.0,2.1,0,0,79252,10292
 route-fourth-eco2,2026-12-23,ca5c139,final wide SS/FF,19.9,0.0,2.1,0,0,79255,10293.5
 route-fourth-eco2,2026-12-23,ca5c139,final narrow SS/FF,369.9,0.0,2.1,0,0,79255,10293.5
 route-fourth-eco2,2026-12-23,ca5c139,final shift SS/FF,1017.3,0.0,2.1,0,0,79255,10293.5
+route-fifth,2026-12-23,a7f54c1,5_global_place wide,78.9,0.0,,,,,
+route-fifth,2026-12-23,a7f54c1,6_detail_place wide,3.5,0.0,30.5,,,,
+route-fifth,2026-12-23,a7f54c1,7_cts wide SS/FF,24.1,0.0,8.0,,,78233,10216.7
+route-fifth,2026-12-23,a7f54c1,8_global_route wide SS/FF,7.6,0.0,9.4,0,,79223,10290.0
+route-fifth,2026-12-23,a7f54c1,8_eco wide SS/FF (before repair),22.8,0.0,-3.2,0,0,79223,10290.0
+route-fifth,2026-12-23,a7f54c1,final wide SS/FF,20.3,0.0,2.6,0,0,79262,10298.7
+route-fifth,2026-12-23,a7f54c1,final narrow SS/FF,372.8,0.0,2.6,0,0,79262,10298.7
+route-fifth,2026-12-23,a7f54c1,final shift SS/FF,1018.5,0.0,2.6,0,0,79262,10298.7

@@ -9,19 +9,19 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Routed layout](runs/img/layout_routed.png)
 
-The picture shows the routed database of run route-fourth: M3 (dark blue), M4 and M5 wires and the
+The picture shows the final database of run route-fifth: M3 (dark blue), M4 and M5 wires and the
 macros' M4 obstructions (hatched); the M6 to M9 grid and the cell outlines are not drawn. The north
 row holds the front end's stores (received spectra, weights, the three equalized stacks), the south
 row the forward and backward metric stores, the clock entry gap and the a priori stores. The placed
 picture of an earlier run is `runs/img/layout.png`.
 
-**Status: not signed off.** Sign-off on the routed database of run route-fourth after its second
-ECO (flow of commit ca5c139 for the ECO, 889119e for every stage before it; runs/route-fourth.rst)
-ends in SIGNOFF OPEN with 27 checks passed and one open: `electrical`, where 18 scan-enable pins
-read up to 0.330 ns of slew at FF against 0.32. Setup, hold, IR drop, routing, DRC, LVS, the
-equivalence and RTL comparisons and the gate-level benches pass. The open item stands in
-`signoff/pending` with its cause; the ECO stage as committed now (a7f54c1) repairs with a 15% slew
-margin, which has not yet run on a routed database.
+**Status: signed off.** `signoff run signoff/flint_det.toml` on the final database of run
+route-fifth ends in SIGNOFF PASS, with 28 checks passed and none pending (runs/route-fifth.rst,
+runs/signoff.csv). The run rebuilt every stage from an empty build folder with the flow of commit
+a7f54c1, whose stages are unchanged at this commit. The own scripts for the targets that sign-off
+does not measure (clock targets, cell mix, scan shift, views read-back) pass on the same database.
+The design departs from the plan in the ways listed under Open items, chiefly 4 trellis states
+with 16 macros and 54% more cells than planned.
 
 ## RTL freeze
 
@@ -34,7 +34,7 @@ failing test, named in its commit.
 ## Targets and results
 
 The figures below come from the runs named in the last column (runs/), on the frozen RTL. Sign-off
-figures are those of the run on route-fourth after its second ECO (runs/signoff.csv).
+figures are those of the passing run on route-fifth (runs/signoff.csv, runs/route-fifth.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,16 +47,16 @@ figures are those of the run on route-fourth after its second ECO (runs/signoff.
 | Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 10 switches, bit-exact | tests/system (152 checks) |
 | Scan shift through every chain | 16 chains | 16 chains of 435 or 436 flops, pass | tests/scan |
 | Cells after synthesis (4 states) | about 52,000 planned | 79,986 (signoff counts 79,970) | make synth |
-| Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die | route-fourth |
-| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +3.5 ps | route-fourth |
-| Setup after routing, SS, wide / narrow / shift | 0 | +19.9 / +369.9 / +1017.3 ps | signoff slack, flow reports |
-| Hold after routing, FF, every mode | 0 | +2.1 ps | signoff slack |
-| Slew at every corner | at most 0.32 ns | 0.330 ns at FF on 18 scan-enable pins | signoff electrical (open) |
+| Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die | route-fifth |
+| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +3.5 ps | route-fifth |
+| Setup after routing, SS, wide / narrow / shift | 0 | +20.3 / +372.8 / +1018.5 ps | signoff slack, flow reports |
+| Hold after routing, FF, every mode | 0 | +2.6 ps | signoff slack |
+| Slew at every corner | at most 0.32 ns | 0.288 ns at FF, on a scan-enable pin | signoff electrical |
 | SLVT share of cells | at most 28% | 22.4% | scripts/cell_mix.py |
-| Insertion delay, wide / narrow | at most 350 ps | 342.1 / 340.1 ps | scripts/clock_targets.tcl |
-| Skew, both functional modes | at most 80 ps | 51.0 ps | scripts/clock_targets.tcl |
-| Branch mismatch into the rate mux | at most 20 ps | 0.3 ps | scripts/clock_targets.tcl |
-| Routing overflow, router markers | 0 | 0, 0 | route-fourth, signoff routing |
+| Insertion delay, wide / narrow | at most 350 ps | 340.3 / 338.1 ps | scripts/clock_targets.tcl |
+| Skew, both functional modes | at most 80 ps | 48.9 ps | scripts/clock_targets.tcl |
+| Branch mismatch into the rate mux | at most 20 ps | 0.5 ps | scripts/clock_targets.tcl |
+| Routing overflow, router markers | 0 | 0, 0 | route-fifth, signoff routing |
 | Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | signoff ir |
 | DRC, LVS | clean | PASS, PASS | signoff drc, lvs |
 | Power on the workload | (recorded) | 84.3 mW, 60.6 mW of it in the macros | signoff power |
@@ -72,19 +72,21 @@ make place                                                # the same, with timin
 make route                                                # clock tree, global and detailed routing
 make final                                                # ECO on the routed database, fill, GDS, reports
 make views                                                # abstract, timing models and constraints
+make check-views                                          # the views read back against the final reports
 make ci                                                   # the checks of continuous integration
 signoff run signoff/flint_det.toml                        # the sign-off run on build/flint_det
 ```
 
 The ECO stages (`eco_extract`, `eco_wide`, `eco_narrow`, `eco`, flow/eco.tcl) repair slew, setup
 at SS and hold at FF on the extracted wires of the routed database and reroute only the nets they
-change. A whole run takes about two hours on 8 threads, of it 45 minutes in detailed routing
-(peak 26 GB) and 25 in the ECO.
+change. A whole run from an empty build folder took 1 hour 42 minutes on 8 threads (route-fifth), of
+it 41 minutes in detailed routing (peak 28.5 GB) and 25 in the ECO. The sign-off run takes about
+13 minutes more.
 
 The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
 model, clock, whole-top and scan tests and `signoff run --only lock,design,bench,coverage,mutants`
 beside the flow through placement with the floorplan check and `--early`, as two make jobs; it took
-22 minutes on a fresh clone with an empty HOME (commit 81455f9), against the 20 aimed at.
+about 16 minutes on a fresh clone with an empty HOME (commit edf0758), within the 20 aimed at.
 
 ## Tools
 
@@ -105,24 +107,23 @@ platform folder; no kit file is kept in this repository.
 | `tests/` | Test cases (`cases/`, written by `gen_cases.py`), unit, clock and whole-top simulations |
 | `constraints/` | One SDC per mode, with the shared clocks, budgets and exceptions |
 | `flow/` | Synthesis, floorplan, scan, power grid, placement, clock tree, routing and finishing scripts |
-| `scripts/` | The project's own checks: floorplan, clock targets, cell mix, layout picture |
+| `scripts/` | The project's own checks: floorplan, clock targets, cell mix, views, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Runs table and the record of each run that decided something |
 
 ## Open items
 
-- Slew at FF on 18 scan-enable pins (0.330 ns against 0.32), the one item open in sign-off; the
-  ECO stage now repairs with a 15% margin, not yet run on a routed database.
 - The trellis runs with 4 states, the size nearest the planned cell count. The slice then holds
   16 macros, not 19, and is still 54% over the planned 52,000 cells (runs/synth_states.rst).
 - The two rows between the north macros and the core's north edge take cells, and the latest
-  clock leaf sits there (342.1 ps of the 350 ps insertion budget). A placement blockage over them
+  clock leaf sits there (340.3 ps of the 350 ps insertion budget). A placement blockage over them
   clashed with the taps in those rows (DPL-0004 in a trial run), so they are still open.
-- The routed database of route-fourth still holds 16 tie cells that drive nothing, left from the
-  scan outputs; the flow removes them since commit 5ddc32e, which has not yet run through routing.
 - Three mutants survive (two in all logic, one in control). One is equivalent and two cannot reach
   a port under the controller's schedule, by reading and by bench runs with the mutations applied
   by hand (runs/mutant-survivors.rst). No test can catch them and no formal proof backs them.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
+- Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345 in route-fifth), and
+  the macros are black boxes with typical-only timing, so macro paths, power and IR drop are
+  estimates.
