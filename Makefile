@@ -131,6 +131,6 @@ ci-function: model-tests clock-tests system-tests
 ci-layout: ci-place scan-tests
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
 
-# The full rebuild and sign-off, outside CI
-signoff: final
+# The full rebuild with the own scripts and sign-off, outside CI
+signoff: final check-views scan-tests
 	signoff run $(SIGNOFF_CONFIG)

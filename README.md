@@ -74,6 +74,7 @@ make final                                                # ECO on the routed da
 make views                                                # abstract, timing models and constraints
 make check-views                                          # the views read back against the final reports
 make ci                                                   # the checks of continuous integration
+make signoff                                              # the whole rebuild, own scripts and sign-off
 signoff run signoff/flint_det.toml                        # the sign-off run on build/flint_det
 ```
 
