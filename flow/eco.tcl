@@ -23,9 +23,11 @@ if {[info exists ::env(ECO_THREADS)]} {
 
 # Margins
 # Setup is repaired to a few picoseconds above zero at SS, for the small
-# difference between this extraction and sign-off's; hold at FF likewise.
+# difference between this extraction and sign-off's. Hold at FF keeps 6 ps
+# more, since flat timing at a top has read hold inside a block 4 to 6 ps
+# worse than the block alone.
 set setup_margin 5
-set hold_margin  2
+set hold_margin  8
 
 # Slow and fast views
 # The kit holds a second, later RVT FF view of the simple cells. It is left
