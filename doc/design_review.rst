@@ -64,8 +64,8 @@ S5   One front-end parameter set cannot serve two          High     Each receive
 2. Runs of the Layout Findings
 ==============================
 
-R11, R12 and R13 are judged on routed databases. The figures below come from run route-fifth
-and its passing sign-off run (runs/route-fifth.rst).
+R11, R12 and R13 are judged on routed databases. The figures below come from run route-sixth
+and its passing sign-off run (runs/route-sixth.rst).
 
 ==== ===================================================================================================
 ID   Result
@@ -75,6 +75,6 @@ R11  ``scripts/clock_targets.tcl`` on the extracted wires at SS with the 5% late
      0.5 ps against 20. On placement estimates after the tree the wide insertion read 351.7 ps
      (route-fourth).
 R12  Sign-off ``slack`` passes in every mode and corner, the ``dec_`` ports included: worst setup
-     +20.3 ps (wide, SS), worst hold +2.6 ps (FF).
+     +20.3 ps (wide, SS), worst hold +8.1 ps (FF).
 R13  Sign-off ``ir`` with the 15 feed points of each rail: VDD 2.02%, VSS 2.10% against 3%.
 ==== ===================================================================================================

@@ -57,6 +57,10 @@ The following ports have no arc in the models:
 The narrow and shift modes have no model. The top times them flat, from ``flint_det.v``,
 ``flint_det.spef`` and the mode's SDC file.
 
+Inside the slice, hold at FF is repaired to 8 ps in every mode (8.1 ps in run route-sixth),
+because flat timing at a top can read internal hold a few picoseconds worse than the slice alone.
+The top should time the slice's internal paths flat at least once before tape-out.
+
 2. Pin Order
 ============
 
@@ -172,7 +176,7 @@ with i = 0 to 4. The top's grid must feed the block at least at those points.
 Static IR drop adds up over the levels, so the top and the slice share it. The slice takes 3% of
 each rail, measured from the feed points of section 5 to every cell. The drop of the top's own grid
 and bumps down to those points comes on top of that and is the top's budget. The sign-off run on
-the final database of run route-fifth read 2.02% on VDD (12.7 mV) and 2.10% on VSS (13.2 mV), worst at
+the final database of run route-sixth read 2.02% on VDD (12.7 mV) and 2.10% on VSS (13.2 mV), worst at
 the equalizer stores, on 84.3 mW of workload power, of which the macros' Liberty views give 60.6 mW.
 
 7. Estimates
@@ -185,7 +189,7 @@ macro views. The macros ship no layout, so their cells in the GDS are empty, and
 see only their abstracts. The macros' power in the IR-drop analysis comes from their Liberty views
 (60.6 mW in all on the workload), not from a measurement.
 
-The views of run route-fifth were written from its final database by ``make views``, with the
+The views of run route-sixth were written from its final database by ``make views``, with the
 copies of its GDS and SPEF. ``make check-views`` read them back: the abstract and both timing
 models hold the 300 ports of the pin list, and each mode's SDC reads without a warning and gives
 the final reports' worst setup and hold at both corners to 0.1 ps. The timing models have not been

@@ -60,3 +60,7 @@ route-fifth,2026-12-23,a7f54c1,8_eco wide SS/FF (before repair),22.8,0.0,-3.2,0,
 route-fifth,2026-12-23,a7f54c1,final wide SS/FF,20.3,0.0,2.6,0,0,79262,10298.7
 route-fifth,2026-12-23,a7f54c1,final narrow SS/FF,372.8,0.0,2.6,0,0,79262,10298.7
 route-fifth,2026-12-23,a7f54c1,final shift SS/FF,1018.5,0.0,2.6,0,0,79262,10298.7
+route-sixth,2026-12-23,bde5ffb,8_eco wide SS/FF (before repair),22.8,0.0,-3.2,0,0,79223,10290.0
+route-sixth,2026-12-23,bde5ffb,final wide SS/FF,20.3,0.0,8.1,0,0,79267,10299.0
+route-sixth,2026-12-23,bde5ffb,final narrow SS/FF,372.8,0.0,8.1,0,0,79267,10299.0
+route-sixth,2026-12-23,bde5ffb,final shift SS/FF,1018.5,0.0,8.1,0,0,79267,10299.0

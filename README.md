@@ -9,16 +9,19 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Routed layout](runs/img/layout_routed.png)
 
-The picture shows the final database of run route-fifth: M3 (dark blue), M4 and M5 wires and the
+The picture shows the final database of run route-sixth: M3 (dark blue), M4 and M5 wires and the
 macros' M4 obstructions (hatched); the M6 to M9 grid and the cell outlines are not drawn. The north
 row holds the front end's stores (received spectra, weights, the three equalized stacks), the south
 row the forward and backward metric stores, the clock entry gap and the a priori stores. The placed
 picture of an earlier run is `runs/img/layout.png`.
 
 **Status: signed off.** `signoff run signoff/flint_det.toml` on the final database of run
-route-fifth ends in SIGNOFF PASS, with 28 checks passed and none pending (runs/route-fifth.rst,
-runs/signoff.csv). The run rebuilt every stage from an empty build folder with the flow of commit
-a7f54c1, whose stages are unchanged at this commit. The own scripts for the targets that sign-off
+route-sixth ends in SIGNOFF PASS, with 28 checks passed and none pending (runs/route-sixth.rst,
+runs/signoff.csv). Route-fifth rebuilt every stage from an empty build folder with the flow of
+commit a7f54c1 and passed sign-off with 2.6 ps of hold at FF (runs/route-fifth.rst). Route-sixth
+reran its ECO and later stages with the hold margin of commit bde5ffb (8 ps), which leaves room
+for the hold that flat timing at a top loses. The flow's stages are unchanged since that commit,
+so `make final` on a clean checkout rebuilds route-sixth. The own scripts for the targets that sign-off
 does not measure (clock targets, cell mix, scan shift, views read-back) pass on the same database.
 The design departs from the plan in the ways listed under Open items, chiefly 4 trellis states
 with 16 macros and 54% more cells than planned.
@@ -34,7 +37,7 @@ failing test, named in its commit.
 ## Targets and results
 
 The figures below come from the runs named in the last column (runs/), on the frozen RTL. Sign-off
-figures are those of the passing run on route-fifth (runs/signoff.csv, runs/route-fifth.rst).
+figures are those of the passing run on route-sixth (runs/signoff.csv, runs/route-sixth.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,16 +50,16 @@ figures are those of the passing run on route-fifth (runs/signoff.csv, runs/rout
 | Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 10 switches, bit-exact | tests/system (152 checks) |
 | Scan shift through every chain | 16 chains | 16 chains of 435 or 436 flops, pass | tests/scan |
 | Cells after synthesis (4 states) | about 52,000 planned | 79,986 (signoff counts 79,970) | make synth |
-| Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die | route-fifth |
-| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +3.5 ps | route-fifth |
+| Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die | route-sixth |
+| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +3.5 ps | route-sixth |
 | Setup after routing, SS, wide / narrow / shift | 0 | +20.3 / +372.8 / +1018.5 ps | signoff slack, flow reports |
-| Hold after routing, FF, every mode | 0 | +2.6 ps | signoff slack |
-| Slew at every corner | at most 0.32 ns | 0.288 ns at FF, on a scan-enable pin | signoff electrical |
+| Hold after routing, FF, every mode | 0 | +8.1 ps | signoff slack |
+| Slew at every corner | at most 0.32 ns | 0.287 ns at FF, on a scan-enable pin | signoff electrical |
 | SLVT share of cells | at most 28% | 22.4% | scripts/cell_mix.py |
 | Insertion delay, wide / narrow | at most 350 ps | 340.3 / 338.1 ps | scripts/clock_targets.tcl |
 | Skew, both functional modes | at most 80 ps | 48.9 ps | scripts/clock_targets.tcl |
 | Branch mismatch into the rate mux | at most 20 ps | 0.5 ps | scripts/clock_targets.tcl |
-| Routing overflow, router markers | 0 | 0, 0 | route-fifth, signoff routing |
+| Routing overflow, router markers | 0 | 0, 0 | route-sixth, signoff routing |
 | Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | signoff ir |
 | DRC, LVS | clean | PASS, PASS | signoff drc, lvs |
 | Power on the workload | (recorded) | 84.3 mW, 60.6 mW of it in the macros | signoff power |
@@ -125,6 +128,6 @@ platform folder; no kit file is kept in this repository.
   by hand (runs/mutant-survivors.rst). No test can catch them and no formal proof backs them.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
-- Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345 in route-fifth), and
+- Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345 in route-sixth), and
   the macros are black boxes with typical-only timing, so macro paths, power and IR drop are
   estimates.
