@@ -90,7 +90,8 @@ it 41 minutes in detailed routing (peak 28.5 GB) and 25 in the ECO. The sign-off
 The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
 model, clock, whole-top and scan tests and `signoff run --only lock,design,bench,coverage,mutants`
 beside the flow through placement with the floorplan check and `--early`, as two make jobs; it took
-about 16 minutes on a fresh clone with an empty HOME (commit edf0758), within the 20 aimed at.
+17 and 21 minutes on a fresh clone with an empty HOME (commits 11f18e6 and 614be9b), against the 20
+aimed at.
 
 ## Tools
 
