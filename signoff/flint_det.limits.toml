@@ -87,3 +87,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 2200
+
+# Outline fixed at RTL freeze: 221.13 x 147.42 um die, 53% starting utilization in a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 32590
+max = 32600
