@@ -390,6 +390,59 @@ if {[llength $unplaced]} {
 # Taps
 # ============================================================================
 
+# Rows between a macro and the core edge it stands against are cut before
+# the taps go in. Cells in that strip sit apart from their logic, and one
+# took the latest clock leaf, while a blockage there clashed with the taps
+# (DPL-0004).
+set strips {}
+foreach name $placed {
+    set box [[$block findInst $name] getBBox]
+    set north_gap [expr {($core_ury - [$box yMax] / double($dbu))}]
+    if {$north_gap > 1e-6 && $north_gap < $edge_keepout} {
+        lappend strips [list [expr {[$box xMin] - [to_dbu $halo]}] [$box yMax] \
+            [expr {[$box xMax] + [to_dbu $halo]}] [to_dbu $core_ury]]
+    }
+}
+set site_dbu [to_dbu $site_width]
+set cut_rows 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set spans [list [list [$row_box xMin] [$row_box xMax]]]
+    foreach strip $strips {
+        lassign $strip llx lly urx ury
+        if {[$row_box yMin] >= $ury || [$row_box yMax] <= $lly} continue
+        set kept {}
+        foreach span $spans {
+            lassign $span from to
+            if {$urx <= $from || $llx >= $to} {
+                lappend kept $span
+                continue
+            }
+            set left_end    [expr {$from + (($llx - $from) / $site_dbu) * $site_dbu}]
+            set right_start [expr {$from + (($urx - $from + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+            if {$left_end > $from} { lappend kept [list $from $left_end] }
+            if {$right_start < $to} { lappend kept [list $right_start $to] }
+        }
+        set spans $kept
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$row_box xMin] [$row_box xMax]]} continue
+    lassign [$row getOrigin] origin_x origin_y
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach span $spans {
+        lassign $span from to
+        if {($to - $from) / double($dbu) < 1.0} continue
+        odb::dbRow_create $block ${name}_strip_$part $site $from $origin_y $orient HORIZONTAL \
+            [expr {($to - $from) / $site_dbu}] $site_dbu
+        incr part
+    }
+    incr cut_rows
+}
+puts "Rows cut over the north strip: $cut_rows"
+
 # Supplies are joined before the kit cells are marked, since the global
 # connection skips cells marked do-not-touch.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -431,7 +484,6 @@ foreach row [$block getRows] {
     }
 }
 set entry_rows [lsort -integer -index 0 $entry_rows]
-set site_dbu [to_dbu $site_width]
 foreach entry $entry_rows {
     if {![llength $entry_cells]} break
     lassign $entry row_y row

@@ -153,6 +153,43 @@ def check_macros(placed):
 
 
 # ============================================================================
+# Strips between macros and the core edge
+# ============================================================================
+
+def check_strips(placed):
+    """No row and no standard cell between a macro and the core edge it stands against."""
+    core = placed.getCoreArea()
+    insts = macros(placed)
+    strips = []
+    for inst in insts:
+        box = inst.getBBox()
+        gaps = {
+            "west": (box.xMin() - core.xMin(), (core.xMin(), box.yMin(), box.xMin(), box.yMax())),
+            "east": (core.xMax() - box.xMax(), (box.xMax(), box.yMin(), core.xMax(), box.yMax())),
+            "south": (box.yMin() - core.yMin(), (box.xMin(), core.yMin(), box.xMax(), box.yMin())),
+            "north": (core.yMax() - box.yMax(), (box.xMin(), box.yMax(), box.xMax(), core.yMax())),
+        }
+        edge, (gap, region) = min(gaps.items(), key=lambda item: item[1][0])
+        if gap > 0 and um(placed, gap) < EDGE_KEEPOUT_UM - 1e-6:
+            strips.append((inst.getName(), edge, region))
+
+    def inside(box, region):
+        llx, lly, urx, ury = region
+        return box.xMin() < urx and box.xMax() > llx and box.yMin() < ury and box.yMax() > lly
+
+    found = []
+    for name, edge, region in strips:
+        rows = [row.getName() for row in placed.getRows() if inside(row.getBBox(), region)]
+        cells = [cell.getName() for cell in placed.getInsts()
+                 if not cell.getMaster().isBlock() and cell.isPlaced() and inside(cell.getBBox(), region)]
+        if rows or cells:
+            found.append(f"{name} {edge}: {len(rows)} rows, {len(cells)} cells")
+    check("edge strips", not found,
+          f"{len(strips)} macros short of their core edge, no row or cell between" if not found
+          else f"{len(found)} macros: " + "; ".join(found[:3]))
+
+
+# ============================================================================
 # Pins
 # ============================================================================
 
@@ -305,6 +342,7 @@ def main():
     placed = load(sys.argv[2])
     check_outline(floorplan)
     check_macros(placed)
+    check_strips(placed)
     check_pins(placed)
     check_chains(placed)
     check_layers(placed)
