@@ -132,5 +132,6 @@ ci-layout: ci-place scan-tests
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
 
 # The full rebuild with the own scripts and sign-off, outside CI
-signoff: final check-views scan-tests
-	signoff run $(SIGNOFF_CONFIG)
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run
+signoff: final check-floorplan-place clock-targets-cts check-views scan-tests
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
