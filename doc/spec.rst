@@ -18,11 +18,10 @@ Because the FTN packing leaves real-valued intersymbol interference (ISI), the I
 detected separately as four-level (PAM-4) sequences by a reduced-state max-log BCJR. Its
 extrinsic values go to the decoder, and a second pass uses the decoder's a priori values.
 
-The slice is one flat level, ``flint_det``, in ASAP7 at 800 MHz. It holds 16 single-port SRAM
-macros. The specification's planned size is about 52,000 standard cells as placed; section 2.1
-gives the trellis size chosen from trial synthesis. Two blocks are detected at once, interleaved
-cycle by cycle, which gives one block per 2,200 cycles. Each block carries 448 data symbols of
-4 bits after its 64-symbol unique word, so sixteen slices carry ::
+The slice is one flat level, ``flint_det``, in ASAP7 at 800 MHz, and holds single-port SRAM
+macros. Its planned size was set by trial synthesis (section 2.1). Two blocks are detected at
+once, interleaved cycle by cycle, which gives one block per 2,200 cycles. Each block carries 448
+data symbols of 4 bits after its 64-symbol unique word, so sixteen slices carry ::
 
     16 x 1,792 bit / (2,200 x 1.25 ns) = 10.4 Gb/s.
 
@@ -60,12 +59,14 @@ clock_switch   Rate mux, test mux, synchronizers, reset synchronizers,          
                port quiet sequence
 ============== ============================================================= ================== =======
 
-2.1 Trellis size
-----------------
+2.1 Trellis size and planned size
+---------------------------------
 
-The trellis size moves the cell count most, and the specification accepts 4 to 16 states after
-trial synthesis. The detector alone was mapped at each size with a quick LVT mapping, and the
-whole slice with the project's synthesis at 4 and 8 states, as listed below (runs/synth_states.rst).
+The planned size is about 80,000 standard cells and 16 macros at 4 trellis states, against the
+first estimate of 52,000 cells and 19 macros at 8 states (Flint-DET Slice Architecture, section 8).
+Trial synthesis set it. The trellis size moves the cell count most, and 4 to 16 states are
+accepted. The detector alone was mapped at each size with a quick LVT mapping, and the whole slice
+with the project's synthesis at 4 and 8 states, as listed below (runs/synth_states.rst).
 
 ======= ================= ================ ================ ========
 States  Detector cells    Slice cells      Slice area um2   Macros
@@ -75,10 +76,11 @@ States  Detector cells    Slice cells      Slice area um2   Macros
 16      130,974           not run          not run          25
 ======= ================= ================ ================ ========
 
-Even 4 states stay above the planned 52,000 cells, because each recursion needs one 8-bit squarer
-and cap for each of its 4 x S branches, about 450 cells a branch. Four states come nearest the
-plan, so ``STATES`` is 4. The detector then covers x[n-1] by its state and x[n-2] to x[n-5] by the
-survivor tails, and the metric stores shrink from six macros to three.
+Each recursion needs one 8-bit squarer and cap for each of its 4 x S branches, about 450 cells a
+branch, so even 4 states stay above the first estimate. Four states come nearest it, so
+``STATES`` is 4. The detector then covers x[n-1] by its state and x[n-2] to x[n-5] by the
+survivor tails, and the metric stores shrink from six macros to three. The function and the
+throughput are those of the first plan. No logic was added to reach the size, and none was cut.
 
 3. Front-end arithmetic
 =======================
