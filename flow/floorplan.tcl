@@ -390,18 +390,29 @@ if {[llength $unplaced]} {
 # Taps
 # ============================================================================
 
-# Rows between a macro and the core edge it stands against are cut before
-# the taps go in. Cells in that strip sit apart from their logic, and one
-# took the latest clock leaf, while a blockage there clashed with the taps
-# (DPL-0004).
+# Rows between the north macros and the core's north edge are cut before
+# the taps go in, over the channels between those macros too. Cells in that
+# strip sat apart from their logic and took the latest clock leaf, while a
+# blockage there clashed with the taps (DPL-0004).
 set strips {}
+set north_boxes {}
 foreach name $placed {
     set box [[$block findInst $name] getBBox]
     set north_gap [expr {($core_ury - [$box yMax] / double($dbu))}]
     if {$north_gap > 1e-6 && $north_gap < $edge_keepout} {
         lappend strips [list [expr {[$box xMin] - [to_dbu $halo]}] [$box yMax] \
             [expr {[$box xMax] + [to_dbu $halo]}] [to_dbu $core_ury]]
+        lappend north_boxes [list [$box xMin] [$box yMax] [$box xMax]]
     }
+}
+set north_boxes [lsort -integer -index 0 $north_boxes]
+foreach west [lrange $north_boxes 0 end-1] east [lrange $north_boxes 1 end] {
+    lassign $west -> west_top west_urx
+    lassign $east east_llx east_top
+    if {$east_llx - $west_urx >= [to_dbu $edge_keepout]} continue
+    set top [expr {max($west_top, $east_top) / double($dbu)}]
+    set cap_lly [snap [expr {$top - $core_lly}] $row_height up]
+    lappend strips [list $west_urx [to_dbu [expr {$core_lly + $cap_lly}]] $east_llx [to_dbu $core_ury]]
 }
 set site_dbu [to_dbu $site_width]
 set cut_rows 0

@@ -173,20 +173,42 @@ def check_strips(placed):
         if gap > 0 and um(placed, gap) < EDGE_KEEPOUT_UM - 1e-6:
             strips.append((inst.getName(), edge, region))
 
+    # Channels between two macros that stand against the same edge belong
+    # to the strip from the farther macro edge outwards
+    for edge in ("north", "south"):
+        row = sorted(((name, placed.findInst(name).getBBox()) for name, side, _ in strips if side == edge),
+                     key=lambda item: item[1].xMin())
+        for (west_name, west), (east_name, east) in zip(row, row[1:]):
+            if 0 < um(placed, east.xMin() - west.xMax()) < EDGE_KEEPOUT_UM:
+                if edge == "north":
+                    region = (west.xMax(), max(west.yMax(), east.yMax()), east.xMin(), core.yMax())
+                else:
+                    region = (west.xMax(), core.yMin(), east.xMin(), min(west.yMin(), east.yMin()))
+                strips.append((f"{west_name} to {east_name}", f"{edge} channel", region))
+
     def inside(box, region):
         llx, lly, urx, ury = region
         return box.xMin() < urx and box.xMax() > llx and box.yMin() < ury and box.yMax() > lly
 
+    def beyond(box, edge, region):
+        if edge == "north channel":
+            return box.yMin() >= region[1]
+        if edge == "south channel":
+            return box.yMax() <= region[3]
+        return True
+
     found = []
     for name, edge, region in strips:
-        rows = [row.getName() for row in placed.getRows() if inside(row.getBBox(), region)]
+        rows = [row.getName() for row in placed.getRows()
+                if inside(row.getBBox(), region) and beyond(row.getBBox(), edge, region)]
         cells = [cell.getName() for cell in placed.getInsts()
-                 if not cell.getMaster().isBlock() and cell.isPlaced() and inside(cell.getBBox(), region)]
+                 if not cell.getMaster().isBlock() and cell.isPlaced()
+                 and inside(cell.getBBox(), region) and beyond(cell.getBBox(), edge, region)]
         if rows or cells:
             found.append(f"{name} {edge}: {len(rows)} rows, {len(cells)} cells")
     check("edge strips", not found,
-          f"{len(strips)} macros short of their core edge, no row or cell between" if not found
-          else f"{len(found)} macros: " + "; ".join(found[:3]))
+          f"{len(strips)} strips and channel ends at a core edge, no row or cell in them" if not found
+          else f"{len(found)} of {len(strips)} strips: " + "; ".join(found[:3]))
 
 
 # ============================================================================
