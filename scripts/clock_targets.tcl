@@ -184,12 +184,17 @@ proc arrival {pin_name clock} {
 foreach {clock mode} {clk_wide wide clk_narrow narrow} {
     set times {}
     set missing {}
+    set latest_sink ""
     foreach name $sinks {
         set time [arrival $name $clock]
         if {$time eq ""} {
             lappend missing $name
         } else {
             lappend times $time
+            if {$latest_sink eq "" || $time > $latest_time} {
+                set latest_sink $name
+                set latest_time $time
+            }
         }
     }
     if {[llength $missing]} {
@@ -203,6 +208,12 @@ foreach {clock mode} {clk_wide wide clk_narrow narrow} {
     if {[llength $macro_times]} {
         puts [format "Macro clock pins, %s: %.1f to %.1f ps" $clock \
             [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+    }
+    if {$latest_sink ne ""} {
+        set box [[$block findInst [file dirname $latest_sink]] getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        puts [format "Latest leaf, %s: %s at (%.2f, %.2f) um, %.1f ps" $clock $latest_sink \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $latest_time]
     }
     set latest   [tcl::mathfunc::max {*}$times]
     set earliest [tcl::mathfunc::min {*}$times]
