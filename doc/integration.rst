@@ -174,10 +174,32 @@ with i = 0 to 4. The top's grid must feed the block at least at those points.
 ================
 
 Static IR drop adds up over the levels, so the top and the slice share it. The slice takes 3% of
-each rail, measured from the feed points of section 5 to every cell. The drop of the top's own grid
-and bumps down to those points comes on top of that and is the top's budget. The sign-off run on
-the final database of run route-sixth read 2.02% on VDD (12.7 mV) and 2.10% on VSS (13.2 mV), worst at
-the equalizer stores, on 84.3 mW of workload power, of which the macros' Liberty views give 60.6 mW.
+each rail (18.9 mV at 0.63 V), measured from the feed points of section 5 to every cell and macro.
+The drop of the top's own grid and bumps down to those points is the top's budget, on top of that.
+
+The sign-off run of route-sixth took the power of the workload in the wide mode at SS, with
+extracted parasitics. For every macro it took both the Liberty power of the macro on the workload
+and the specification's 1.5 mW at 800 MHz, which ``power.macro_mw`` in
+``signoff/flint_det.limits.toml`` adds to each instance. Each macro therefore drew 3.78 to 3.80 mW
+in the IR analysis. The power is listed below.
+
+==========================================  ============
+Part                                        Power (mW)
+==========================================  ============
+Standard cells, Liberty                     23.65
+Macros, Liberty (2.28 to 2.30 each)         36.61
+Macros, 1.5 mW each (16)                    24.00
+Total                                       84.26
+==========================================  ============
+
+With ideal supplies at the feed points of section 5 the run read the drop listed below.
+
+=====  ==========  ==========  ==========================================================
+Rail   Drop (%)    Drop (mV)   Worst point
+=====  ==========  ==========  ==========================================================
+VDD    2.02        12.7        ``u_eq_store.bank[3]`` macro, (112.688, 133.920) um
+VSS    2.10        13.2        ``u_eq_store.bank[1]`` macro, (95.948, 133.536) um
+=====  ==========  ==========  ==========================================================
 
 7. Estimates
 ============
@@ -186,8 +208,8 @@ The fakeram macros have a typical timing view only. It is used at both corners w
 10% either way, so every internal path through a macro is an estimate. No port path passes a macro,
 because every port is registered at the block edge, so the timing models do not depend on the
 macro views. The macros ship no layout, so their cells in the GDS are empty, and the layout checks
-see only their abstracts. The macros' power in the IR-drop analysis comes from their Liberty views
-(60.6 mW in all on the workload), not from a measurement.
+see only their abstracts. The macros' power in the IR-drop analysis is their typical Liberty view
+(0.7 V, 25 C) used at SS, plus the specification's 1.5 mW each, not a measurement.
 
 The views of run route-sixth were written from its final database by ``make views``, with the
 copies of its GDS and SPEF. ``make check-views`` read them back: the abstract and both timing
