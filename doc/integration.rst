@@ -7,61 +7,104 @@ Flint-DET Integration Notes
 ==================================
 
 Flint-DET is delivered to the modem top as a hard block, ``flint_det``, of 221.13 x 147.42 um in
-ASAP7, placed sixteen times. The top sees it through the views listed below, which are all written
-from the final routed database, the one that sign-off judges in all three modes. The outline,
-macro rows, pin placement and grid are given in the Flint-DET Slice Specification, section 10.
+ASAP7. The top places it sixteen times and times it in the ``wide``, ``narrow`` and ``shift``
+modes. Every view is written from the final routed database, the one that sign-off judges in all
+three modes. Figures are those of run route-sixth (flow of commit 614be9b) and its passing
+sign-off run, unless another run is named. The outline, macro rows, pin placement and grid are
+given in the Flint-DET Slice Specification, section 10.
 
 1. Hand-off Views
 =================
 
-``make views`` builds the views into ``build/flint_det/views/``. It runs the flow up to the finish
-stage if needed, and then ``flow/views.tcl`` on the final database, each Liberty corner and each
-mode in a session of its own. The files are listed below.
+``make views`` builds the views from the final database, running the flow up to the finish stage
+if needed, and then ``flow/views.tcl`` with each corner and each mode in a session of its own. The
+views are listed below.
 
 =========================  ===================================================================
-File                       Content
+View                       Content
 =========================  ===================================================================
 ``flint_det.gds``          Layout as streamed by the finish stage
-``flint_det.lef``          Abstract: outline, pins, and a blockage over the whole outline on
-                           M1 to M8 and the threshold implant layers
-``flint_det_SS.lib``       Timing model at SS (0.63 V, 100 C), wide mode
-``flint_det_FF.lib``       Timing model at FF, wide mode
+``flint_det.lef``          Abstract: outline, signal pins, the M9 supply straps as VDD and VSS
+                           pins, and the blockages of section 2
+Liberty timing models      One model per mode and corner, at SS (0.63 V, 100 C) and FF
+                           (0.77 V, 0 C)
 ``flint_det.v``            Netlist without taps, end caps and fill
 ``flint_det.pg.v``         Netlist with supply connections and every cell of the layout
 ``flint_det.spef``         Extracted parasitics, one extraction for both corners
-``flint_det_wide.sdc``     Constraints of the mode as read on the final database, one file
-``flint_det_narrow.sdc``   for each mode, with the port budgets referred to the register
-``flint_det_shift.sdc``    nearest the mean clock arrival
+``flint_det_wide.sdc``     Constraints of each mode as read on the final database, with the
+``flint_det_narrow.sdc``   port budgets referred to the register nearest the mean clock
+``flint_det_shift.sdc``    arrival
 ``flint_det.pins.csv``     Every signal pin with its edge, order, layer and position
 =========================  ===================================================================
 
 Every view except the GDS and the SPEF opens with a line that names ``flow/views.tcl`` and the
-database it was written from. The M9 blockage that the abstract writer puts over the block is
-taken out again, because M9 holds nothing but the supply straps, which are the block's pins.
+database it was written from.
 
-The timing models are written from the wide mode's constraints without the ports' driving cell,
-which the model writer would count into every arc. The writer ties each arc to the port of its
-clock, so ``clk_core`` is modelled on the ``clk_wide`` pin. Its setup, hold and clock-to-output
-arcs therefore include the slice's insertion delay, and the pin's clock tree path gives that delay
-to the top's tree. The models carry no derate, so the top applies its own OCV derate to them.
+The timing models are written without the ports' driving cell, which the model writer would count
+into every arc, so the top brings its own drivers. The writer ties each arc to the port of its
+clock. ``clk_core`` is generated inside the block, so for the model it is defined on the pin of
+the mode's source clock. The setup, hold and clock-to-output arcs therefore include the slice's
+insertion delay, and that pin carries the clock tree path (section 4). The models carry no
+derate, so the top applies its own OCV derate to them. The views of run route-sixth were written
+before the models per mode and hold the wide mode's model at each corner.
 
-The following ports have no arc in the models:
+In the wide models of route-sixth, the following ports have no arc:
 
-- ``rate_sel``, ``test_mode`` and ``rst_n``, which are asynchronous and bounded by a maximum delay
-  of one ``clk_wide`` period in the SDC files.
-- ``scan_en``, which is held low in the wide mode.
+- ``rate_sel``, ``test_mode`` and ``scan_en``, which the mode holds constant.
 - ``xf_time_data[6:0]`` and ``xf_time_data[30:24]``, which reach no register, because rounding a
   time sample to 16 bits uses only bit 7 of the dropped bits.
 - ``clk_narrow`` and ``clk_scan`` apart from their clock tree path to their own synchronizers.
 
-The narrow and shift modes have no model. The top times them flat, from ``flint_det.v``,
-``flint_det.spef`` and the mode's SDC file.
+``rst_n`` has only setup arcs to the three source clock pins (7.3 ps to ``clk_wide`` at SS).
 
-Inside the slice, hold at FF is repaired to 8 ps in every mode (8.1 ps in run route-sixth),
-because flat timing at a top can read internal hold a few picoseconds worse than the slice alone.
-The top should time the slice's internal paths flat at least once before tape-out.
+Every mode can also be timed flat, from ``flint_det.v``, ``flint_det.spef`` and the mode's SDC file.
+Inside the slice, hold at FF is repaired to 8 ps in every mode (8.1 ps in route-sixth), because flat
+timing at a top can read internal hold a few picoseconds worse than the slice alone. The top should
+time the slice's internal paths flat at least once before tape-out.
 
-2. Pin Order
+2. Placement
+============
+
+The block is a macro of class ``BLOCK`` with its origin at the lower left corner of the outline.
+The sixteen instances cover 0.522 mm2 before channels. Pin positions, straps and feed points are
+given below in the block's own coordinates and turn with the instance. Any orientation keeps the
+views valid.
+
+The abstract of route-sixth blocks M1 to M8 and the threshold implant layers (``LVTN``, ``LVTP``,
+``RVTN``, ``RVTP``, ``SLVTN`` and ``SLVTP``) from x = 0 to 221.13 um and y = 0 to 147.011 um. M9 is
+left open, because it holds the block's supply straps, which are its VDD and VSS pins (section 6).
+The top therefore routes no signal across the block below M9, and its M8 straps stop at the outline.
+The blockage ends 0.409 um below the north edge, at the top of the block's highest wire, because the
+abstract writer takes the extent of the block's own shapes. The block has no shape in that strip.
+The top can add a routing blockage over it to keep its wires out of the outline.
+
+The west, east and south edges carry pins at the die edge, so nothing may abut them. Each needs a
+channel for the top's wiring, and the pins are listed below by edge.
+
+=====  =====  =====  ======================  ============================================
+Edge   Layer  Pins   Span (um)               Use
+=====  =====  =====  ======================  ============================================
+West   M4     182    y = 2.652 to 144.876    Transform engine
+East   M4     79     y = 3.180 to 144.444    Decoder
+South  M5     39     x = 16.188 to 197.772   Clocks, mode, reset and scan
+North                None
+=====  =====  =====  ======================  ============================================
+
+The west channel needs the most room. If every one of its 182 wires turns north or south in the
+channel, they take 182 vertical tracks, 8.7 um of M5 at its pitch of 0.048 um. The north edge has
+no pins, so two instances can stand north edge to north edge, the upper one mirrored about its
+horizontal axis (MX), with no channel between them. Such an abutment has not been checked with
+DRC at a top.
+
+Every signal pin is centred on a track of the pattern with offset 0.012 um and pitch 0.048 um from
+the block's origin, in y on the west and east edges (M4) and in x on the south edge (M5). An
+origin on a multiple of 0.048 um in both axes keeps every pin on the top's tracks of that pattern.
+The M9 straps repeat every 5.4 um, so a top grid of the same pitch lands alike on instances of the
+same orientation whose x origins differ by a multiple of 5.4 um. Origins on multiples of 10.8 um
+in x meet both conditions. A mirrored instance (MY or R180) moves its straps to the mirrored
+positions.
+
+3. Pin Order
 ============
 
 Every signal pin is a 0.024 x 0.24 um shape at the die edge. The pins of the west and east edges
@@ -118,16 +161,9 @@ Chain  scan_in order  scan_in x (um)  scan_out order  scan_out x (um)
 15     38             195.372         39              197.772
 =====  =============  ==============  ==============  ===============
 
-The tables were checked against ``flint_det.pins.csv`` as ``make views`` writes it from the
-database, where the pins are fixed at the floorplan stage. ``scan_out[7]`` stands between ``rst_n``
-and ``rate_sel``, inside the group of clock entry pins. The north edge has no pins.
-
-3. Neighbour Rules
-==================
-
-The transform engine and the decoder must follow the handshakes, credits and reset behaviour of
-the Flint-DET Interface Specification, and the rule for the neighbours around a rate change in the
-Flint-DET Slice Specification, section 9.8. They change rate together with the slice.
+The tables were checked against ``flint_det.pins.csv`` of route-sixth, which ``make views`` writes
+from the database, where the pins are fixed at the floorplan stage. ``scan_out[7]`` stands between
+``rst_n`` and ``rate_sel``, inside the group of clock entry pins.
 
 4. Clocks and Modes
 ===================
@@ -145,36 +181,88 @@ Pin             Source and requirement
 ``rate_sel``    Asynchronous, held for the time given in the specification, section 9.2, with both
                 rate clocks running during a change
 ``test_mode``   Asynchronous, changed only as section 9.4 of the specification allows
-``rst_n``       Shared with the transform engine and the decoder, low for at least the minimum of
-                section 9.6 of the specification
+``rst_n``       Shared with the transform engine and the decoder (section 5)
 ``scan_en``     Timed as a scan port, 40% of the active clock outside the slice
 ==============  ===================================================================================
 
-The port budgets count from the mean clock arrival at the slice's registers, about 300 ps after
-the edge at ``clk_wide`` at SS. The top's tree must therefore clock the neighbours' port registers
-at that arrival, as the clock tree path of the ``clk_wide`` pin in the timing model gives it.
-``clk_wide`` and ``clk_narrow`` must each arrive at the slice in step with the neighbours in its
-own mode, because the one tree inside the slice serves both rates.
+The clocks enter at the middle of the south edge, where the rate mux, the test mux and their
+synchronizers are fixed in the clock entry gap just above the pins. ``clk_wide`` and
+``clk_narrow`` stand on either side of the die's centre line (x = 110.565 um), and inside the
+slice their branches reach the rate mux within 0.5 ps of each other (``scripts/clock_targets.tcl``
+on route-sixth). The top routes the clocks to the pins from the south.
 
-5. Power Feed
+The port budgets count from the mean clock arrival at the slice's port registers. The top's tree
+must therefore clock the neighbours' port registers at the arrival of the source clock at the
+slice's pin plus that mean. The mean arrivals at the 362 port registers, as sign-off's ``clocks``
+check gave them, are listed below.
+
+==========  ==========================  =========  =========  =========
+Mode        Source pin                  SS (ps)    TT (ps)    FF (ps)
+==========  ==========================  =========  =========  =========
+wide        ``clk_wide``                295.7      229.5      195.2
+narrow      ``clk_narrow``              293.3      227.8      193.8
+shift       ``clk_scan``                251.0      196.9      169.2
+==========  ==========================  =========  =========  =========
+
+One tree inside the slice serves both rates, so the top must match ``clk_wide`` and
+``clk_narrow`` each in its own mode, from its source to the sixteen slice pins and to the
+neighbours' port registers. An error on one of them costs the port budgets of that mode only. A
+tool that balances on the model's clock tree path should be given the mean above. In the wide
+model of route-sixth the ``clk_wide`` pin carries a minimum path of 24.9 ps and a maximum of
+319.1 ps for a rising edge at SS, and neither is the mean.
+
+5. Neighbour Rules
+==================
+
+The transform engine and the decoder must follow the handshakes, credits and reset behaviour of
+the Flint-DET Interface Specification. Both credit counts start from fixed presets after every
+reset, with no credit pulses to set them up (Interface Specification, section 2). The presets are
+listed below for each slice.
+
+===========  ====================  =======  ====================================================
+Port         Credits held by       Preset   The decoder must
+===========  ====================  =======  ====================================================
+dec_ext      Slice                 16       Have room for 16 extrinsic beats of the slice from
+                                            the end of reset
+dec_apr      Decoder               4        Send at most 4 a priori beats before the slice
+                                            returns its first credit
+===========  ====================  =======  ====================================================
+
+``rst_n`` is shared by the slices, the transform engine and the decoder. The top holds it low for at
+least the longest minimum of the three, where the slice's minimum is that of the Slice
+Specification, section 9.6. While ``rst_n`` is low, and until ``clk_core`` runs after its release,
+every ready, valid and credit output of the slice is low. ``clk_core`` starts only if the source
+clock that ``rate_sel`` and ``test_mode`` select is running, and section 9.5 gives the first edge at
+which a port can take a transfer. ``test_mode`` may change only while ``rst_n`` is low or every port
+is idle, and ``rst_n`` stays high during shift (section 9.4).
+
+The neighbours change rate together with the slices. Each counts edges from the change of
+``rate_sel`` at its own pin, on the same source clocks, and must meet the five items of the Slice
+Specification, section 9.8. A neighbour that synchronizes ``rate_sel`` in two flops and runs the
+quiet sequence of section 9.7 meets every item, with four edges of margin before the switch and
+five after. A difference in the time at which ``rate_sel`` reaches a slice and its neighbours
+shifts their edge counts against each other, and each edge of it uses one edge of those
+margins.
+
+6. Power Feed
 =============
 
 The block's VDD and VSS pins are its M9 straps, 1.7 um wide, which run over the full core height
 (y = 2.151 to 145.269 um). Their left edges stand at x = 8.01 + 5.4 k um for VDD (k = 0 to 38) and
 x = 5.31 + 5.4 k um for VSS (k = 0 to 39), 1.0 um apart. The M8 straps below them follow the same
 pattern across the core width. The top's grid meets the block by M9 straps laid over these straps.
-M1 to M8 are blocked over the whole outline, so the top's M8 straps stop at the block's edge.
 
 The static drop of the slice is judged with the block fed at 15 points a rail on a 43.2 um grid,
 every eighth strap, at crossings of same-rail M8 and M9 straps: VDD at x = 8.86 + 43.2 i um,
 y = 30.46, 73.66 and 116.86 um, and VSS at x = 27.76 + 43.2 i um, y = 27.76, 70.96 and 114.16 um,
-with i = 0 to 4. The top's grid must feed the block at least at those points.
+with i = 0 to 4. The top's grid must feed the block at least at those points. Each slice draws
+134 mA from each rail on the workload at SS (84.3 mW at 0.63 V, section 7).
 
-6. IR-Drop Share
+7. IR-Drop Share
 ================
 
 Static IR drop adds up over the levels, so the top and the slice share it. The slice takes 3% of
-each rail (18.9 mV at 0.63 V), measured from the feed points of section 5 to every cell and macro.
+each rail (18.9 mV at 0.63 V), measured from the feed points of section 6 to every cell and macro.
 The drop of the top's own grid and bumps down to those points is the top's budget, on top of that.
 
 The sign-off run of route-sixth took the power of the workload in the wide mode at SS, with
@@ -192,7 +280,7 @@ Macros, 1.5 mW each (16)                    24.00
 Total                                       84.26
 ==========================================  ============
 
-With ideal supplies at the feed points of section 5 the run read the drop listed below.
+With ideal supplies at the feed points of section 6 the run read the drop listed below.
 
 =====  ==========  ==========  ==========================================================
 Rail   Drop (%)    Drop (mV)   Worst point
@@ -201,18 +289,22 @@ VDD    2.02        12.7        ``u_eq_store.bank[3]`` macro, (112.688, 133.920) 
 VSS    2.10        13.2        ``u_eq_store.bank[1]`` macro, (95.948, 133.536) um
 =====  ==========  ==========  ==========================================================
 
-7. Estimates
+8. Estimates
 ============
 
-The fakeram macros have a typical timing view only. It is used at both corners with a derate of
-10% either way, so every internal path through a macro is an estimate. No port path passes a macro,
-because every port is registered at the block edge, so the timing models do not depend on the
-macro views. The macros ship no layout, so their cells in the GDS are empty, and the layout checks
-see only their abstracts. The macros' power in the IR-drop analysis is their typical Liberty view
-(0.7 V, 25 C) used at SS, plus the specification's 1.5 mW each, not a measurement.
+The figures below rest on models rather than on measurement, and are estimates.
 
-The views of run route-sixth were written from its final database by ``make views``, with the
-copies of its GDS and SPEF. ``make check-views`` read them back: the abstract and both timing
-models hold the 300 ports of the pin list, and each mode's SDC reads without a warning and gives
-the final reports' worst setup and hold at both corners to 0.1 ps. The timing models have not been
-compared with flat timing of the netlist at a top.
+- The fakeram macros have a typical timing view only. It is used at both corners with a derate of
+  10% either way, so every internal path through a macro is an estimate. No port path passes a
+  macro, because every port is registered at the block edge, so the timing models do not depend
+  on the macro views.
+- The macros' power is their typical Liberty view (0.7 V, 25 C) used at SS, plus the
+  specification's 1.5 mW each. The power and the IR drop of section 7 rest on both.
+- The activity comes from a simulation without cell delays, so glitch power is left out.
+- The macros ship no layout, so their cells in the GDS are empty, and DRC and LVS see only their
+  abstracts. The DRC deck ran on 69 of the die's 345 windows, as sign-off draws them.
+
+``make check-views`` read the views of route-sixth back. The abstract and both timing models hold
+the 300 ports of the pin list, and each mode's SDC reads without a warning and gives the final
+reports' worst setup and hold at both corners to 0.1 ps. The timing models have not been compared
+with flat timing of the netlist at a top, and no top-level router has read the abstract.
