@@ -2,6 +2,8 @@
 // flint_det_tb.sv  Self-checking top-level testbench of the slice
 // ============================================================================
 
+`include "schedule_checks.svh"
+
 module flint_det_tb;
 
   // ==========================================================================
@@ -1068,6 +1070,10 @@ module flint_det_tb;
       run_case(then_name, aborted);
     end else if (aborted) begin
       fail("run cut short with no case to follow");
+    end
+
+    if (!schedule_checks::report()) begin
+      fail("schedule checks bound but not exercised");
     end
 
     $display("BENCH PASS");
