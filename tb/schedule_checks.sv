@@ -1,12 +1,13 @@
 // ============================================================================
-// schedule_checks.svh  Detector schedule assertions for the RTL bench
+// schedule_checks.sv  Detector schedule assertions for the RTL bench
 // ============================================================================
 
-// The checkers are bound to bcjr_fetch and bcjr_fwd by module name. A netlist
-// dut, as in the gate-level and mutant benches, holds no instance of either,
-// so the checkers stay unbound there and report() says so. Plain if tests
-// are used, not assert statements, because the sign-off bench is built
-// without --assert.
+// Built only by tests/mutants/run_schedule_checks.py, which defines
+// SCHEDULE_CHECKS and adds this file ahead of the bench. Sign-off's bench
+// may not reach inside the design, and its design check counts a bind as
+// doing so. The netlists of gatesim and the mutants hold no bcjr_fetch or
+// bcjr_fwd either. Plain if tests are used, not assert statements, so that
+// no --assert option is needed.
 
 package schedule_checks;
 
@@ -20,10 +21,6 @@ package schedule_checks;
   longint unsigned prefetch_words;
 
   function automatic bit report();
-    if (hold_units == 0 && word_units == 0) begin
-      $display("SCHEDULE checks not bound: the dut holds no bcjr_fetch or bcjr_fwd instance");
-      return 1'b1;
-    end
     $display("SCHEDULE hold order: %0d unit, %0d cycles, odd steps checked %0d in slot 0, %0d in slot 1",
              hold_units, hold_cycles, hold_reads[0], hold_reads[1]);
     $display("SCHEDULE operation words: %0d unit, %0d cycles, second-half reads %0d, prefetch words %0d",
