@@ -104,7 +104,7 @@ include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/flint_det.toml
 
-.PHONY: model-tests clock-tests system-tests scan-tests ci ci-function ci-layout signoff
+.PHONY: model-tests clock-tests system-tests scan-tests mutant-checks ci ci-function ci-layout signoff
 
 model-tests:
 	python3 model/test_model.py
@@ -114,6 +114,12 @@ clock-tests:
 
 system-tests:
 	python3 tests/system/run_system_tests.py
+
+# The equivalence proof of mutant 17 and the schedule checks behind
+# mutants 8 and 92, each with its planted failures
+mutant-checks:
+	tests/mutants/prove_chan_est.sh build/mut/chan_est
+	python3 tests/mutants/run_schedule_checks.py --out build/mut/schedule
 
 # Shift through every chain of the placed netlist
 scan-tests: detail_place
@@ -125,7 +131,7 @@ scan-tests: detail_place
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-tests clock-tests system-tests
+ci-function: model-tests clock-tests system-tests mutant-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-layout: ci-place scan-tests
