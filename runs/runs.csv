@@ -64,3 +64,7 @@ route-sixth,2026-12-23,bde5ffb,8_eco wide SS/FF (before repair),22.8,0.0,-3.2,0,
 route-sixth,2026-12-23,bde5ffb,final wide SS/FF,20.3,0.0,8.1,0,0,79267,10299.0
 route-sixth,2026-12-23,bde5ffb,final narrow SS/FF,372.8,0.0,8.1,0,0,79267,10299.0
 route-sixth,2026-12-23,bde5ffb,final shift SS/FF,1018.5,0.0,8.1,0,0,79267,10299.0
+route-seventh,2026-12-23,2008cde,6_detail_place wide,77.5,0.0,22.5,,,76962,10049.1
+route-seventh,2026-12-23,2008cde,final wide SS/FF,27.3,0.0,8.9,0,0,79235,10295.4
+route-seventh,2026-12-23,2008cde,final narrow SS/FF,373.7,0.0,8.9,0,0,79235,10295.4
+route-seventh,2026-12-23,2008cde,final shift SS/FF,1018.8,0.0,8.9,0,0,79235,10295.4
