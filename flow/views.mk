@@ -9,6 +9,7 @@ VIEWS_DIR    := $(BUILD_DIR)/views
 VIEWS_SOURCE := final
 VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 VIEWS_RUN    := VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE)
+CORNERS      := SS FF
 
 # ============================================================================
 # Abstract, netlists and pin order
@@ -17,14 +18,15 @@ VIEWS_RUN    := VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE)
 $(eval $(call stage,views-abstract,finish,$(VIEWS_INPUTS),abstract $(VIEWS_RUN),$(VIEWS_DIR)/$(DESIGN).lef,PASS=abstract $(VIEWS_RUN) $(OPENROAD) flow/views.tcl))
 
 # ============================================================================
-# Liberty, one corner a session
+# Liberty, one mode and one corner a session
 # ============================================================================
 
-# $(1) corner
+# Each session writes the late model and its early twin
+# $(1) mode, $(2) corner
 define liberty_view
-$(eval $(call stage,views-liberty-$(1),finish,$(VIEWS_INPUTS),liberty $(1) $(VIEWS_RUN),$(VIEWS_DIR)/$(DESIGN)_$(1).lib,PASS=liberty CORNER=$(1) $(VIEWS_RUN) $(OPENROAD) flow/views.tcl))
+$(eval $(call stage,views-liberty-$(1)-$(2),finish,$(VIEWS_INPUTS),liberty $(1) $(2) $(VIEWS_RUN),$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2)_early.lib,PASS=liberty MODE=$(1) CORNER=$(2) $(VIEWS_RUN) $(OPENROAD) flow/views.tcl))
 endef
-$(foreach corner,SS FF,$(eval $(call liberty_view,$(corner))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 # ============================================================================
 # Constraints, one mode a session
@@ -47,7 +49,7 @@ views-layout: finish
 	cp $(BUILD_DIR)/$(VIEWS_SOURCE).gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/$(VIEWS_SOURCE).spef $(VIEWS_DIR)/$(DESIGN).spef
 
-views: views-abstract views-liberty-SS views-liberty-FF $(foreach mode,$(MODES),views-sdc-$(mode)) views-layout
+views: views-abstract $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),views-liberty-$(mode)-$(corner))) $(foreach mode,$(MODES),views-sdc-$(mode)) views-layout
 	@ls -l $(VIEWS_DIR)
 
 # ============================================================================

@@ -165,7 +165,7 @@ exit
 }
 
 # ============================================================================
-# Liberty of one corner
+# Liberty of one mode and one corner
 # ============================================================================
 
 # One corner a session: with both loaded, the fast view takes the slow
@@ -173,27 +173,28 @@ exit
 if {$pass eq "liberty"} {
 
 set corner $::env(CORNER)
+set mode   $::env(MODE)
 if {$corner ni {SS FF}} {
     error "CORNER must be SS or FF, not $corner"
 }
+set source_clocks {wide clk_wide narrow clk_narrow shift clk_scan}
+if {![dict exists $source_clocks $mode]} {
+    error "MODE must be one of [dict keys $source_clocks], not $mode"
+}
+set source_clock [dict get $source_clocks $mode]
 if {![file readable $parasitics]} {
     error "no parasitics $parasitics"
 }
 read_corner_views $corner
 read_db $database
 
-# The model is written from the wide mode without the ports' driving cell,
-# which write_timing_model would count into every arc (25 ps); the top
-# brings its own drivers. The command is set aside for this session only.
-rename set_driving_cell port_driving_cell
-proc set_driving_cell {args} {}
-
 # write_timing_model ties every arc to the port of its clock, and writes
 # the insertion delay only for a port that carries one clock, but clk_core
 # is generated inside the block. For the model, clk_core is defined on the
-# clk_wide port, which gives the same latency through the muxes and the
-# tree, and clk_wide is kept as a virtual clock of its period for the
-# constraints that name it. A virtual clock takes no propagated latency.
+# port of the mode's source clock, which gives the same latency through both
+# muxes and the tree, and the source clock is kept as a virtual clock of its
+# period for the constraints that name it. A virtual clock takes no
+# propagated latency.
 proc option_values {arguments options} {
     set values {}
     foreach option $options {
@@ -208,9 +209,10 @@ proc option_values {arguments options} {
 
 rename create_clock block_create_clock
 proc create_clock {args} {
+    global source_clock
     set values [option_values $args {-name -period}]
-    if {[dict get $values -name] eq "clk_wide"} {
-        block_create_clock -name clk_wide -period [dict get $values -period]
+    if {[dict get $values -name] eq $source_clock} {
+        block_create_clock -name $source_clock -period [dict get $values -period]
     } else {
         block_create_clock {*}$args
     }
@@ -218,27 +220,263 @@ proc create_clock {args} {
 
 rename create_generated_clock block_generated_clock
 proc create_generated_clock {args} {
+    global source_clock
     set values [option_values $args {-name -source -master_clock -divide_by}]
-    if {[dict get $values -master_clock] ne "clk_wide" || [dict get $values -divide_by] != 1} {
-        error "the model expects clk_core to be clk_wide undivided"
+    if {[dict get $values -master_clock] ne $source_clock || [dict get $values -divide_by] != 1} {
+        error "the model expects clk_core to be $source_clock undivided"
     }
-    set period [get_property [get_clocks clk_wide] period]
+    set period [get_property [get_clocks $source_clock] period]
     block_create_clock -name [dict get $values -name] -period $period [dict get $values -source]
 }
 
 rename set_propagated_clock block_propagated_clock
 proc set_propagated_clock {objects} {
-    block_propagated_clock [lsearch -all -inline -not -exact $objects [get_clocks clk_wide]]
+    global source_clock
+    block_propagated_clock [lsearch -all -inline -not -exact $objects [get_clocks $source_clock]]
+}
+
+# The model writer sets the port budgets aside, and the input delays that
+# measure the check arcs below could not replace those with a reference pin.
+rename set_input_delay block_input_delay
+rename set_output_delay block_output_delay
+proc set_input_delay {args} {}
+proc set_output_delay {args} {}
+
+# The ports' load, which the clock-to-output arcs are fitted at below
+rename set_load block_set_load
+proc set_load {value objects} {
+    set ::port_load $value
+    block_set_load $value $objects
 }
 
 set ::clock_tree_built 1
-read_mode_constraints wide
+read_mode_constraints $mode
 read_spef $parasitics
 
-set library ${design}_$corner
-file delete $views_dir/$library.lib
-write_timing_model -library_name $library -cell_name $design $views_dir/$library.lib
-mark_view $views_dir/$library.lib /* */
+# Drivers as slews
+# write_timing_model would count the driving cell's delay into every arc
+# (25 ps), and the top brings its own drivers. Each input keeps the slew that
+# the driver gives it, and the cell is cleared by the command that
+# set_driving_cell itself calls, since the timer has no command to unset it.
+# The early slews are kept apart, since the kit's pin capacitance ranges
+# make them about a sixth shorter.
+foreach port [all_inputs] {
+    set slews {}
+    foreach side {min max} {
+        foreach edge {rise fall} {
+            dict set slews $side $edge [get_property $port slew_${side}_$edge]
+        }
+    }
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL \
+        [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
+    dict for {side edges} $slews {
+        dict for {edge slew} $edges {
+            set_input_transition -$side -$edge $slew $port
+        }
+    }
+}
+
+# The model writer sets the port loads aside without dropping the reduced
+# wire models, which still hold them after the slews above were timed (the
+# pins then take 5 fF more). Reading the parasitics again drops them.
+read_spef $parasitics
+
+set library ${design}_${mode}_$corner
+set model $views_dir/$library.lib
+file delete $model
+write_timing_model -library_name $library -cell_name $design $model
+
+# ============================================================================
+# Arcs in the slice's context
+# ============================================================================
+
+# The writer also sets the derates aside and keeps only the latest
+# clock-to-output. A top then reads the check arcs without the slice's
+# derates, since its own reach no check arc, and takes the late arcs for
+# hold as well, while the kit's pin capacitance ranges make early paths up
+# to 35 ps shorter at SS. The arcs are therefore timed again in the same
+# session and written over the model's values: the check arcs with the
+# derates, and the clock-to-output tables without, fitted at the port load
+# once late and once early. The early tables go to a second model for the
+# top's read_liberty -min.
+
+# {pin {setup|hold {rise|fall value}} {rise|fall {index values}}} of the
+# model's arcs on the clock, and the text with the check values of checks
+# and the delay tables moved by shifts written in, its library renamed
+# with suffix
+proc model_arcs {text clock {checks {}} {shifts {}} {suffix ""}} {
+    set arcs {}
+    set lines {}
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+        }
+        if {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        }
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+            set table ""
+        }
+        if {[regexp {^library \((\w+)\)} $line -> name]} {
+            set line "library ($name$suffix) \{"
+        }
+        regexp {related_pin : "([^"]+)"} $line -> related
+        regexp {timing_type : (\w+);} $line -> type
+        regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+        regexp {^\s*index_1\("([^"]+)"\)} $line -> index
+        if {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.]+);} $line -> capacitance]} {
+            dict set arcs $pin capacitance $capacitance
+        }
+        if {![regexp {^(\s*values\(")([^"]+)("\);)$} $line -> before values after] || $related ne $clock} {
+            lappend lines $line
+            continue
+        }
+        set edge [string map {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall} $table]
+        if {$type in {setup_rising hold_rising} && $edge in {rise fall}} {
+            set check [string map {_rising ""} $type]
+            dict set arcs $pin $check $edge $values
+            if {[dict exists $checks $pin $check $edge]} {
+                set values [format %.5f [dict get $checks $pin $check $edge]]
+            }
+        } elseif {$type eq "rising_edge" && $edge in {rise fall}} {
+            set values [lmap value [split $values ,] {string trim $value}]
+            dict set arcs $pin $edge [list [lmap value [split $index ,] {string trim $value}] $values]
+            if {[dict exists $shifts $pin $edge]} {
+                set values [lmap value $values {format %.5f [expr {$value + [dict get $shifts $pin $edge]}]}]
+            }
+            set values [join $values ,]
+        }
+        lappend lines "$before$values$after"
+    }
+    return [list $arcs [join $lines \n]]
+}
+
+# A table's value at x, linear between its points and beyond its ends
+proc interpolate {index values x} {
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# The largest change in {pin {edge change}} or {pin {check {edge change}}}
+proc largest_change {changes} {
+    set largest 0.0
+    dict for {pin values} $changes {
+        foreach change [concat {*}[dict values $values]] {
+            if {[string is double -strict $change] && abs($change) > abs($largest)} {
+                set largest $change
+            }
+        }
+    }
+    return $largest
+}
+
+# {pin {setup|hold {rise|fall value}}} from an input delay of 0 on the
+# clock and without uncertainty
+proc check_margins {ports period} {
+    set margins {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            dict set margins $name setup $edge [expr {$period - [get_property $port slack_max_$edge]}]
+            dict set margins $name hold  $edge [expr {-[get_property $port slack_min_$edge]}]
+        }
+    }
+    return $margins
+}
+
+set handle [open $model]
+set text [read $handle]
+close $handle
+set arcs [lindex [model_arcs $text $source_clock] 0]
+
+# Only inputs with both checks: the reset has recovery arcs alone, bound by
+# its maximum delay, and keeps the writer's values.
+set inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $arcs $name setup] && [dict exists $arcs $name hold]} {
+        lappend inputs $port
+    }
+}
+set outputs {}
+foreach port [all_outputs] {
+    if {[dict exists $arcs [get_full_name $port] rise]} {
+        lappend outputs $port
+    }
+}
+if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "the model holds no check or clock-to-output arcs on $source_clock"
+}
+
+# The writer has put the port loads and derates back, but its reduced wire
+# models still lack the loads. Reading the parasitics again drops them.
+read_spef $parasitics
+set core_period [get_property [get_clocks clk_core] period]
+set_clock_uncertainty -setup 0 [get_clocks clk_core]
+set_clock_uncertainty -hold 0 [get_clocks clk_core]
+block_input_delay 0 -clock clk_core $inputs
+set checks [check_margins $inputs $core_period]
+
+# Clock-to-output without derates, fitted at the port load
+unset_timing_derate
+set late_shifts {}
+set early_shifts {}
+foreach port $outputs {
+    set pin [sta::get_port_pin $port]
+    set name [get_full_name $port]
+    set load [expr {[dict get $arcs $name capacitance] + $port_load}]
+    foreach edge {rise fall} {
+        lassign [dict get $arcs $name $edge] index values
+        set table [interpolate $index $values $load]
+        dict set late_shifts $name $edge [expr {[get_property $pin arrival_max_$edge] - $table}]
+        dict set early_shifts $name $edge [expr {[get_property $pin arrival_min_$edge] - $table}]
+    }
+}
+
+# Method check
+# Timed as the writer timed them, without derates and port loads, the
+# check arcs must come out as the model has them.
+block_set_load 0 [concat [all_inputs] [all_outputs]]
+read_spef $parasitics
+set largest 0.0
+dict for {pin edges} [check_margins $inputs $core_period] {
+    dict for {check values} $edges {
+        dict for {edge value} $values {
+            set written [dict get $arcs $pin $check $edge]
+            set largest [expr {max($largest, abs($value - $written))}]
+            if {abs($value - $written) > 0.05} {
+                error [format "%s %s %s: %.2f ps timed, %.2f ps in the model" $pin $check $edge $value $written]
+            }
+        }
+    }
+}
+puts [format "Check arcs timed as the writer did: within %.2f ps of the model" $largest]
+
+set changes {}
+dict for {pin edges} $checks {
+    dict for {check values} $edges {
+        dict for {edge value} $values {
+            dict set changes $pin $check $edge [expr {$value - [dict get $arcs $pin $check $edge]}]
+        }
+    }
+}
+puts [format "Check arcs of %d inputs: changed by up to %+.1f ps" [llength $inputs] [largest_change $changes]]
+puts [format "Clock-to-output of %d outputs: late moved by up to %+.1f ps, early by up to %+.1f ps" \
+    [llength $outputs] [largest_change $late_shifts] [largest_change $early_shifts]]
+
+set early_model $views_dir/${library}_early.lib
+foreach {path shifts suffix} [list $model $late_shifts "" $early_model $early_shifts _early] {
+    set handle [open $path w]
+    puts -nonewline $handle [lindex [model_arcs $text $source_clock $checks $shifts $suffix] 1]
+    close $handle
+    mark_view $path /* */
+}
 exit
 }
 
