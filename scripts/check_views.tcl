@@ -3,12 +3,14 @@
 # ============================================================================
 #
 # Run with: PASS=models or PASS=constraints MODE=wide openroad -no_init -exit scripts/check_views.tcl
-# DESIGN and BUILD_DIR as for the flow. VIEWS_SDC may name another SDC to
-# read in place of the mode's own view.
+# DESIGN and BUILD_DIR as for the flow. VIEWS_DIR may name another folder of
+# views, and VIEWS_SDC another SDC to read in place of the mode's own view.
 
 source [file dirname [info script]]/../flow/session.tcl
 
-set views_dir $build_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
+set modes {wide narrow shift}
+set source_clocks {wide clk_wide narrow clk_narrow shift clk_scan}
 set pass $::env(PASS)
 set failures 0
 
@@ -30,7 +32,13 @@ proc finish {} {
     exit 0
 }
 
-foreach view [list $design.lef ${design}_SS.lib ${design}_FF.lib $design.pins.csv] {
+set models {}
+foreach mode $modes {
+    foreach corner {SS FF} {
+        lappend models ${design}_${mode}_$corner ${design}_${mode}_${corner}_early
+    }
+}
+foreach view [concat $design.lef $design.pins.csv [lmap model $models {string cat $model .lib}]] {
     if {![file readable $views_dir/$view]} {
         error "no view $views_dir/$view"
     }
@@ -72,18 +80,124 @@ if {$master ne "NULL"} {
     check "abstract supplies" [expr {[lsort $supply_pins] eq {VDD VSS}}] "supply pins: $supply_pins"
 }
 
-foreach corner {SS FF} {
-    read_liberty $views_dir/${design}_$corner.lib
-    set cell [get_lib_cells -quiet ${design}_$corner/$design]
-    check "model $corner" [expr {[llength $cell] == 1}] "cell $design in ${design}_$corner.lib"
+# {pin {{related type} count}} of the timing groups in a Liberty text, and
+# {{pin type} {values}} of its clock-to-output and clock tree delays
+proc model_arcs {text} {
+    set arcs {}
+    set delays {}
+    set related ""
+    set type ""
+    set table ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+        }
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        }
+        regexp {related_pin : "([^"]+)"} $line -> related
+        if {[regexp {timing_type : (\w+);} $line -> type]} {
+            set group [list $related $type]
+            set count [expr {[dict exists $arcs $pin $group] ? [dict get $arcs $pin $group] : 0}]
+            dict set arcs $pin $group [expr {$count + 1}]
+        }
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+        if {$type in {rising_edge max_clock_tree_path} && $table in {cell_rise cell_fall}
+                && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+            dict lappend delays [list $pin $type] {*}[lmap value [split $values ,] {string trim $value}]
+        }
+    }
+    return [list $arcs $delays]
+}
+
+# Rounding a time sample to 16 bits drops these bits before any register
+set unread [lmap bit {0 1 2 3 4 5 6 24 25 26 27 28 29 30} {string cat xf_time_data\[$bit\]}]
+
+set inputs {}
+set outputs {}
+set handle [open $views_dir/$design.pins.csv]
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
+    lassign [split $line ,] edge order pin direction
+    if {[regexp {^(xf|dec|scan)_} $pin] && $pin ne "scan_en" && $pin ni $unread} {
+        lappend [expr {$direction eq "input" ? "inputs" : "outputs"}] $pin
+    }
+}
+close $handle
+
+foreach model $models {
+    regexp {_(wide|narrow|shift)_} $model -> mode
+    set source_clock [dict get $source_clocks $mode]
+    set library [file rootname [file tail $model]]
+    read_liberty $views_dir/$model.lib
+    set cell [get_lib_cells -quiet $library/$design]
+    check $model [expr {[llength $cell] == 1}] "cell $design in $model.lib"
     if {[llength $cell] != 1} continue
-    set names [lsort [lmap pin [get_lib_pins -quiet ${design}_$corner/$design/*] {get_property $pin name}]]
+    set names [lsort [lmap pin [get_lib_pins -quiet $library/$design/*] {get_property $pin name}]]
     set missing [llength [lmap port $ports {if {$port in $names} continue; set port}]]
-    set handle [open $views_dir/${design}_$corner.lib]
-    set arcs [regexp -all {timing\s*\(\s*\)} [read $handle]]
+    check "  pins" [expr {$missing == 0}] "$missing of [llength $ports] ports missing"
+
+    set handle [open $views_dir/$model.lib]
+    lassign [model_arcs [read $handle]] arcs delays
     close $handle
-    check "model $corner pins" [expr {$missing == 0}] "$missing of [llength $ports] ports missing"
-    check "model $corner arcs" [expr {$arcs > 0}] "$arcs timing groups"
+
+    # Every data port is timed on the source clock's pin and on no other
+    set timed_inputs 0
+    set timed_outputs 0
+    set elsewhere {}
+    dict for {pin groups} $arcs {
+        dict for {group count} $groups {
+            lassign $group related type
+            if {$type in {setup_rising hold_rising rising_edge} && ($pin in $inputs || $pin in $outputs)
+                    && $related ne $source_clock} {
+                lappend elsewhere "$pin on $related"
+            }
+        }
+        if {$pin in $inputs && [dict exists $groups [list $source_clock setup_rising]]
+                && [dict exists $groups [list $source_clock hold_rising]]} {
+            incr timed_inputs
+        }
+        if {$pin in $outputs && [dict exists $groups [list $source_clock rising_edge]]} {
+            incr timed_outputs
+        }
+    }
+    check "  arcs on $source_clock" [expr {[llength $elsewhere] == 0 && $timed_inputs == [llength $inputs] && $timed_outputs == [llength $outputs]}] \
+        "setup and hold on $timed_inputs of [llength $inputs] inputs, clock-to-output on $timed_outputs of [llength $outputs] outputs, [llength $elsewhere] on another clock[expr {[llength $elsewhere] ? ": [lrange $elsewhere 0 2]" : ""}]"
+
+    # The source clock's pin carries both muxes and the tree. The other
+    # clock pins end at the muxes and their synchronizers, well short of it.
+    set insertion {}
+    foreach clock [dict values $source_clocks] {
+        set key [list $clock max_clock_tree_path]
+        dict set insertion $clock [expr {[dict exists $delays $key] ? [tcl::mathfunc::max {*}[dict get $delays $key]] : 0.0}]
+    }
+    set others [lmap clock [dict keys $insertion] {if {$clock eq $source_clock} continue; dict get $insertion $clock}]
+    set source_insertion [dict get $insertion $source_clock]
+    check "  insertion" [expr {$source_insertion > 2 * [tcl::mathfunc::max {*}$others]}] \
+        [format "%s %.1f ps, other clock pins at most %.1f ps" $source_clock $source_insertion [tcl::mathfunc::max {*}$others]]
+
+    # The early model differs from the late one in its clock-to-output
+    # delays only, which are never longer
+    if {[string match *_early $model]} {
+        set later 0
+        set shorter 0
+        dict for {key values} $delays {
+            if {[lindex $key 1] ne "rising_edge"} continue
+            foreach early $values late [dict get $late_delays $key] {
+                if {$early > $late + 1e-4} {
+                    incr later
+                } elseif {$early < $late - 1e-4} {
+                    incr shorter
+                }
+            }
+        }
+        check "  early" [expr {$arcs eq $late_arcs && $later == 0 && $shorter > 0}] \
+            "[expr {$arcs eq $late_arcs ? "same arcs" : "other arcs"}] as the late model, $shorter delays shorter, $later longer"
+    } else {
+        set late_arcs $arcs
+        set late_delays $delays
+    }
 }
 finish
 }
