@@ -56,7 +56,7 @@ views: views-abstract $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),views-
 # Read back
 # ============================================================================
 
-.PHONY: check-views
+.PHONY: check-views compare-models
 
 # The abstract and models against the pin list, and each mode's written
 # constraints against the slack of the final reports
@@ -67,3 +67,16 @@ check-views: views $(foreach mode,$(MODES),timing-final-$(mode))
 		PASS=constraints MODE=$$mode $(OPENROAD) scripts/check_views.tcl > $(LOG_DIR)/check-views-$$mode.log 2>&1 || { grep -E '^(PASS|FAIL|Error)' $(LOG_DIR)/check-views-$$mode.log; exit 1; }; \
 		grep -E '^(PASS|FAIL)' $(LOG_DIR)/check-views-$$mode.log; \
 	done
+
+# Each model and the netlist with its parasitics timed at a top in the same
+# port context, then the worst slack of each port group compared. OpenSTA
+# runs them, on the flow's 8 threads.
+STA := sta -no_init -no_splash -threads 8 -exit
+
+compare-models: views
+	@rm -rf $(BUILD_DIR)/compare
+	@for mode in $(MODES); do for corner in $(CORNERS); do for view in netlist model; do \
+		echo "compare-models: $$view, $$mode at $$corner"; \
+		PASS=$$view MODE=$$mode CORNER=$$corner $(STA) scripts/compare_models.tcl > $(LOG_DIR)/compare-$$view-$$mode-$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/compare-$$view-$$mode-$$corner.log; exit 1; }; \
+	done; done; done
+	PASS=compare $(STA) scripts/compare_models.tcl 2>&1 | tee $(LOG_DIR)/compare-models.log
