@@ -10,6 +10,7 @@ VIEWS_SOURCE := final
 VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 VIEWS_RUN    := VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE)
 CORNERS      := SS FF
+MODELS       := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(DESIGN)_$(mode)_$(corner) $(DESIGN)_$(mode)_$(corner)_early))
 
 # ============================================================================
 # Abstract, netlists and pin order
@@ -80,3 +81,20 @@ compare-models: views
 		PASS=$$view MODE=$$mode CORNER=$$corner $(STA) scripts/compare_models.tcl > $(LOG_DIR)/compare-$$view-$$mode-$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/compare-$$view-$$mode-$$corner.log; exit 1; }; \
 	done; done; done
 	PASS=compare $(STA) scripts/compare_models.tcl 2>&1 | tee $(LOG_DIR)/compare-models.log
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+.PHONY: views-commit
+
+# The views that the repository keeps, refreshed from the build: abstract,
+# timing models, constraints and pin order. GDS, SPEF and netlists stay in
+# the build folder.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).pins.csv $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) $(foreach model,$(MODELS),$(model).lib)
+
+views-commit: views
+	@mkdir -p views
+	@rm -f views/*
+	cp $(foreach view,$(COMMITTED_VIEWS),$(VIEWS_DIR)/$(view)) views/
+	@ls -l views

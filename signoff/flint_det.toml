@@ -115,3 +115,25 @@ reason = "busy state of the test mux's clk_scan side into the functional side's 
 scheme = "other"
 from   = ["rst_n"]
 reason = "asynchronous reset: asserted at once, released through each domain's synchronizer or before its clock has an edge, as spec section 9.5 derives"
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# make views-commit copies them into views/ from the views that make views
+# writes from the final database
+[[rebuilt]]
+committed = "views/flint_det.lef"
+built     = "$build/views/flint_det.lef"
+
+[[rebuilt]]
+committed = "views/flint_det.pins.csv"
+built     = "$build/views/flint_det.pins.csv"
+
+[[rebuilt]]
+committed = "views/flint_det_*.sdc"
+built     = "$build/views/flint_det_*.sdc"
+
+[[rebuilt]]
+committed = "views/flint_det_*_*.lib"
+built     = "$build/views/flint_det_*_*.lib"
