@@ -139,5 +139,5 @@ ci-layout: ci-place scan-tests
 
 # The full rebuild with the own scripts and sign-off, outside CI
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run
-signoff: final check-floorplan-place clock-targets-cts check-views scan-tests
+signoff: final check-floorplan-place clock-targets-cts check-views compare-models scan-tests
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -26,8 +26,10 @@ View                       Content
 ``flint_det.gds``          Layout as streamed by the finish stage
 ``flint_det.lef``          Abstract: outline, signal pins, the M9 supply straps as VDD and VSS
                            pins, and the blockages of section 2
-Liberty timing models      One model per mode and corner, at SS (0.63 V, 100 C) and FF
-                           (0.77 V, 0 C)
+``flint_det_MODE_CORNER``  Timing model of ``wide``, ``narrow`` or ``shift`` at SS (0.63 V,
+``.lib``                   100 C) or FF (0.77 V, 0 C), late arcs
+``flint_det_MODE_CORNER``  The same check arcs with the early clock-to-output
+``_early.lib``
 ``flint_det.v``            Netlist without taps, end caps and fill
 ``flint_det.pg.v``         Netlist with supply connections and every cell of the layout
 ``flint_det.spef``         Extracted parasitics, one extraction for both corners
@@ -40,26 +42,29 @@ Liberty timing models      One model per mode and corner, at SS (0.63 V, 100 C) 
 Every view except the GDS and the SPEF opens with a line that names ``flow/views.tcl`` and the
 database it was written from.
 
-The timing models are written without the ports' driving cell, which the model writer would count
-into every arc, so the top brings its own drivers. The writer ties each arc to the port of its
-clock. ``clk_core`` is generated inside the block, so for the model it is defined on the pin of
-the mode's source clock. The setup, hold and clock-to-output arcs therefore include the slice's
-insertion delay, and that pin carries the clock tree path (section 4). The models carry no
-derate, so the top applies its own OCV derate to them. The views of run route-sixth were written
-before the models per mode and hold the wide mode's model at each corner.
+Each model is written in a session of its own with the mode's source clock on its own pin, so
+every arc hangs on that pin and carries the insertion through both muxes and the tree
+(section 4). The setup and hold arcs carry the slice's 5% derates, since a top's cell derates
+reach no check arc. The clock-to-output arcs carry none and are derated by the top like its own
+cells. A top reads the late model with ``read_liberty -max`` and the early one with ``-min``. The
+models are written without the ports' driving cell, each input at its driver's slew, with the
+clock-to-output fitted at the 5 fF port load. ``rst_n`` has recovery arcs without derate.
 
-In the wide models of route-sixth, the following ports have no arc:
+The models have no arc on the following ports:
 
-- ``rate_sel``, ``test_mode`` and ``scan_en``, which the mode holds constant.
+- ``rate_sel``, ``test_mode`` and ``scan_en``, which each mode holds constant.
 - ``xf_time_data[6:0]`` and ``xf_time_data[30:24]``, which reach no register, because rounding a
   time sample to 16 bits uses only bit 7 of the dropped bits.
-- ``clk_narrow`` and ``clk_scan`` apart from their clock tree path to their own synchronizers.
 
-``rst_n`` has only setup arcs to the three source clock pins (7.3 ps to ``clk_wide`` at SS).
+The abstract, the pin list, the three SDC files and the twelve models are committed in ``views/``,
+and sign-off's ``rebuilt`` check compares them with the ones that ``make views`` writes.
 
 Every mode can also be timed flat, from ``flint_det.v``, ``flint_det.spef`` and the mode's SDC file.
 Inside the slice, hold at FF is repaired to 8 ps in every mode (8.1 ps in route-sixth), because flat
-timing at a top can read internal hold a few picoseconds worse than the slice alone. The top should
+timing at a top can read internal hold a few picoseconds worse than the slice alone. The scan
+inputs are the exception. In route-seventh sign-off reads +3.8 ps of hold at FF from ``scan_in[9]``,
+because the flow took the port budgets' reference register on unextracted wires and saw +11.2 ps
+there, so the top must hold the scan inputs' early arrival to the budget exactly. The top should
 time the slice's internal paths flat at least once before tape-out.
 
 2. Placement
@@ -304,7 +309,9 @@ The figures below rest on models rather than on measurement, and are estimates.
 - The macros ship no layout, so their cells in the GDS are empty, and DRC and LVS see only their
   abstracts. The DRC deck ran on 69 of the die's 345 windows, as sign-off draws them.
 
-``make check-views`` read the views of route-sixth back. The abstract and both timing models hold
-the 300 ports of the pin list, and each mode's SDC reads without a warning and gives the final
-reports' worst setup and hold at both corners to 0.1 ps. The timing models have not been compared
-with flat timing of the netlist at a top, and no top-level router has read the abstract.
+``make check-views`` reads the views back. The abstract and the twelve models hold the 300 ports
+of the pin list, and each mode's SDC reads without a warning and gives the final reports' worst
+setup and hold at both corners to 0.1 ps. ``make compare-models`` timed every model and the
+netlist with its SPEF at a top of one instance: every port group lay within 1.5 ps, against a
+tolerance of 3 ps (runs/model-compare.rst). No top-level router has read the abstract, and the
+models have not been compared with flat timing of sixteen instances.
