@@ -199,3 +199,87 @@ slice's internal paths at a top are still timed flat. The recovery arcs of ``rst
 writer's values without derates, because its paths are bounded by a maximum delay. The make
 targets were not run on ``build/flint_det``. The sessions above were started by hand with 4
 threads, and ``make -n`` showed the same commands.
+
+5. Route-seventh
+================
+
+``make views``, ``make check-views``, ``make compare-models`` and ``make views-commit`` ran on
+the build folder of run route-seventh (the floorplan without the north strip), with the flow of
+commit 92c37e5 for the views. ``views/`` holds the views written there, and sign-off's ``rebuilt``
+check passed on them (``PASS  rebuilt      17 of 17 items passed``). The comparison printed::
+
+    PASS=compare sta -no_init -no_splash -threads 8 -exit scripts/compare_models.tcl 2>&1 | tee build/flint_det/logs/compare-models.log
+    verdict mode    corner group     check   netlist     model    diff port_diff
+    PASS    wide    SS     xf_in     setup     150.4     148.5    -1.9       1.9
+    PASS    wide    SS     xf_in     hold       29.9      30.2    +0.3       2.5
+    PASS    wide    SS     xf_out    setup     286.8     286.8    -0.0       0.0
+    PASS    wide    SS     xf_out    hold       78.4      78.7    +0.3       0.3
+    PASS    wide    SS     dec_in    setup     232.0     232.2    +0.2       0.2
+    PASS    wide    SS     dec_in    hold       45.1      45.4    +0.3       0.3
+    PASS    wide    SS     dec_out   setup      98.9      98.9    -0.0       0.0
+    PASS    wide    SS     dec_out   hold       79.9      80.2    +0.3       0.3
+    PASS    wide    SS     scan_in   setup     537.3     537.5    +0.2       0.5
+    PASS    wide    SS     scan_in   hold       25.2      25.7    +0.5       1.0
+    PASS    wide    SS     scan_out  setup     430.0     430.0    -0.0       0.0
+    PASS    wide    SS     scan_out  hold       80.8      81.0    +0.3       0.3
+    PASS    wide    FF     xf_in     setup     376.3     374.6    -1.7       1.7
+    PASS    wide    FF     xf_in     hold        9.2       9.4    +0.1       1.7
+    PASS    wide    FF     xf_out    setup     433.5     433.5    -0.0       0.0
+    PASS    wide    FF     xf_out    hold       33.5      33.6    +0.1       0.1
+    PASS    wide    FF     dec_in    setup     316.4     316.5    +0.1       0.1
+    PASS    wide    FF     dec_in    hold       12.3      12.5    +0.1       0.1
+    PASS    wide    FF     dec_out   setup     243.1     243.1    -0.0       0.0
+    PASS    wide    FF     dec_out   hold       38.4      38.5    +0.1       0.1
+    PASS    wide    FF     scan_in   setup     625.1     625.2    +0.1       0.7
+    PASS    wide    FF     scan_in   hold        8.5       8.8    +0.3       0.8
+    PASS    wide    FF     scan_out  setup     558.1     558.1    -0.0       0.0
+    PASS    wide    FF     scan_out  hold       35.6      35.7    +0.1       0.1
+    PASS    narrow  SS     xf_in     setup     540.3     538.4    -1.9       1.9
+    PASS    narrow  SS     xf_in     hold       29.8      30.1    +0.3       2.5
+    PASS    narrow  SS     xf_out    setup     676.7     676.7    -0.0       0.0
+    PASS    narrow  SS     xf_out    hold       78.3      78.5    +0.2       0.3
+    PASS    narrow  SS     dec_in    setup     471.9     472.1    +0.2       0.2
+    PASS    narrow  SS     dec_in    hold       45.0      45.3    +0.3       0.3
+    PASS    narrow  SS     dec_out   setup     338.8     338.8    -0.0       0.0
+    PASS    narrow  SS     dec_out   hold       79.8      80.1    +0.2       0.3
+    PASS    narrow  SS     scan_in   setup     964.7     964.9    +0.2       0.5
+    PASS    narrow  SS     scan_in   hold       25.1      25.6    +0.5       1.0
+    PASS    narrow  SS     scan_out  setup     857.4     857.3    -0.0       0.0
+    PASS    narrow  SS     scan_out  hold       80.7      80.9    +0.2       0.3
+    PASS    narrow  FF     xf_in     setup     766.2     764.6    -1.7       1.7
+    PASS    narrow  FF     xf_in     hold        9.2       9.3    +0.1       1.7
+    PASS    narrow  FF     xf_out    setup     823.4     823.4    -0.0       0.0
+    PASS    narrow  FF     xf_out    hold       33.4      33.5    +0.1       0.1
+    PASS    narrow  FF     dec_in    setup     556.3     556.4    +0.1       0.1
+    PASS    narrow  FF     dec_in    hold       12.3      12.4    +0.1       0.1
+    PASS    narrow  FF     dec_out   setup     483.1     483.1    -0.0       0.0
+    PASS    narrow  FF     dec_out   hold       38.3      38.4    +0.1       0.1
+    PASS    narrow  FF     scan_in   setup    1052.6    1052.6    +0.1       0.7
+    PASS    narrow  FF     scan_in   hold        8.4       8.8    +0.3       0.8
+    PASS    narrow  FF     scan_out  setup     985.5     985.5    -0.0       0.0
+    PASS    narrow  FF     scan_out  hold       35.5      35.6    +0.1       0.1
+    PASS    shift   SS     xf_in     setup    4704.0    4702.1    -1.9       1.9
+    PASS    shift   SS     xf_in     hold       33.7      34.0    +0.3       2.5
+    PASS    shift   SS     xf_out    setup    4840.6    4840.6    -0.0       0.0
+    PASS    shift   SS     xf_out    hold       81.9      82.2    +0.3       0.3
+    PASS    shift   SS     dec_in    setup    3035.5    3035.7    +0.2       0.2
+    PASS    shift   SS     dec_in    hold       48.9      49.2    +0.3       0.3
+    PASS    shift   SS     dec_out   setup    2902.7    2902.6    -0.0       0.0
+    PASS    shift   SS     dec_out   hold       83.5      83.7    +0.3       0.3
+    PASS    shift   SS     scan_in   setup    5528.3    5528.6    +0.2       0.5
+    PASS    shift   SS     scan_in   hold       29.0      29.5    +0.5       1.0
+    PASS    shift   SS     scan_out  setup    5421.2    5421.2    -0.0       0.0
+    PASS    shift   SS     scan_out  hold       84.3      84.6    +0.3       0.3
+    PASS    shift   FF     xf_in     setup    4928.2    4926.5    -1.7       1.7
+    PASS    shift   FF     xf_in     hold       11.2      11.4    +0.1       1.7
+    PASS    shift   FF     xf_out    setup    4985.5    4985.5    -0.0       0.0
+    PASS    shift   FF     xf_out    hold       35.3      35.4    +0.1       0.1
+    PASS    shift   FF     dec_in    setup    3118.3    3118.3    +0.1       0.1
+    PASS    shift   FF     dec_in    hold       14.4      14.5    +0.1       0.1
+    PASS    shift   FF     dec_out   setup    3045.2    3045.2    -0.0       0.0
+    PASS    shift   FF     dec_out   hold       40.2      40.3    +0.1       0.1
+    PASS    shift   FF     scan_in   setup    5614.5    5614.5    +0.1       0.7
+    PASS    shift   FF     scan_in   hold       10.5      10.9    +0.3       0.8
+    PASS    shift   FF     scan_out  setup    5547.6    5547.6    -0.0       0.0
+    PASS    shift   FF     scan_out  hold       37.4      37.5    +0.1       0.1
+    Models: every group within 3.0 ps of the netlist

@@ -75,6 +75,8 @@ make route                                                # clock tree, global a
 make final                                                # ECO on the routed database, fill, GDS, reports
 make views                                                # abstract, timing models and constraints
 make check-views                                          # the views read back against the final reports
+make compare-models                                       # each timing model against the netlist at a top
+make views-commit                                         # refresh views/ from the build
 make mutant-checks                                        # proof and schedule checks behind the surviving mutants
 make ci                                                   # the checks of continuous integration
 make signoff SIGNOFF_FLAGS=--record                       # the whole rebuild, own scripts and sign-off
@@ -116,6 +118,7 @@ platform folder; no kit file is kept in this repository.
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Runs table and the record of each run that decided something |
+| `views/` | Committed hand-off views: abstract, timing model of each mode and corner, SDC of each mode, pin order |
 
 ## Open items
 
