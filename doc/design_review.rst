@@ -64,17 +64,17 @@ S5   One front-end parameter set cannot serve two          High     Each receive
 2. Runs of the Layout Findings
 ==============================
 
-R11, R12 and R13 are judged on routed databases. The figures below come from run route-sixth
-and its passing sign-off run (runs/route-sixth.rst).
+R11, R12 and R13 are judged on routed databases. The figures below come from run route-seventh
+and its passing sign-off run (runs/route-seventh.rst).
 
 ==== ===================================================================================================
 ID   Result
 ==== ===================================================================================================
 R11  ``scripts/clock_targets.tcl`` on the extracted wires at SS with the 5% late derate: insertion
-     340.3 ps (wide) and 338.1 ps (narrow) against 350, skew 48.9 ps against 80, branch mismatch
-     0.5 ps against 20. On placement estimates after the tree the wide insertion read 351.7 ps
-     (route-fourth).
+     324.6 ps (wide) and 322.6 ps (narrow) against 350, skew 53.4 ps against 80, branch mismatch
+     0.2 ps against 20. On placement estimates after the tree the wide insertion read 336.7 ps,
+     where it read 351.7 ps before the rows above the north macros were cut (runs/north-strip.rst).
 R12  Sign-off ``slack`` passes in every mode and corner, the ``dec_`` ports included: worst setup
-     +20.3 ps (wide, SS), worst hold +8.1 ps (FF).
+     +27.3 ps (wide, SS), worst hold +3.8 ps (FF, on ``scan_in[9]``).
 R13  Sign-off ``ir`` with the 15 feed points of each rail: VDD 2.02%, VSS 2.10% against 3%.
 ==== ===================================================================================================

@@ -659,6 +659,11 @@ the unit served. The six 128x64 macros stand in three stacks of two, 2.16 um apa
 high): the first read-data pin of the 128x64 macro lies 48 nm above its lower edge, and on an
 abutted stack its M4 access broke the spacing rule against the macro below.
 
+The north row's slots are snapped to the 2.16 um grid, so its macros end 0.54 to 1.74 um below the
+core's north edge. No cell row is kept between them and the edge, nor at the north end of the
+channels between them, because cells there stood apart from their logic and took the latest clock
+leaf. The rows are cut before the taps are placed.
+
 The slots are listed below from west to east. Coordinates are in um from the die's lower left
 corner. The 42 um macros of the north row span y = 101.52 to 143.52 um, its stacks y = 99.36 to
 144.72 um (lower macro to 120.96 um, upper from 123.12 um), and the south row spans y = 2.16 to
