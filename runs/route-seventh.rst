@@ -86,9 +86,12 @@ picks ``u_chan_est.divider.pipeline[1].remainder_q[22]_reg/CLK``, whose FF
 arrival is 7.5 ps earlier, and so the input's data arrives 7.5 ps earlier
 at the flip-flop. A session on route-seventh's final database with FF
 alone, the parasitics read first and the wide constraints after them, read
-3.75 ps on the path, as sign-off does. The fix is to read the parasitics
-before the constraints in ``flow/eco.tcl`` and ``flow/finish.tcl``. It was
-not made in this run, so the release rebuilds exactly this database. The
+3.75 ps on the path, as sign-off does. With both corners loaded in that
+order, as the ECO loads them, it read 3.9 ps on the path and +27.3 ps of
+setup at SS, and the timer did not crash, which the flow's comment on the
+order feared. The fix is to read the parasitics before the constraints in
+``flow/eco.tcl`` and ``flow/finish.tcl``. It was not made in this run, so
+the release rebuilds exactly this database. The
 margin left for hold that flat timing at a top loses (8 ps) therefore
 holds for the paths inside the block, but not for this scan input.
 
