@@ -497,4 +497,24 @@ set ::clock_tree_built 1
 read_mode_constraints $mode
 file delete $views_dir/${design}_$mode.sdc
 write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+
+# write_sdc lists the derates of library cells in hash order, which changed
+# between two builds of one database, so each run of them is sorted
+set handle [open $views_dir/${design}_$mode.sdc]
+set lines [split [read -nonewline $handle] \n]
+close $handle
+set sorted {}
+set run {}
+foreach line [concat $lines [list ""]] {
+    if {[string match "set_timing_derate *get_lib_cells*" $line]} {
+        lappend run $line
+        continue
+    }
+    lappend sorted {*}[lsort $run]
+    set run {}
+    lappend sorted $line
+}
+set handle [open $views_dir/${design}_$mode.sdc w]
+puts $handle [join [lrange $sorted 0 end-1] \n]
+close $handle
 mark_view $views_dir/${design}_$mode.sdc #
