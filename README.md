@@ -24,6 +24,22 @@ scripts for the targets that sign-off does not measure (clock targets, cell mix,
 read-back, floorplan) pass on the same database. The design departs from the plan in the ways
 listed under Open items, chiefly the planned size that trial synthesis set.
 
+## Release 1.0
+
+Release 1.0 is commit acbe820, tagged `v1.0`. Its release run rebuilt every stage from an empty
+build folder on a fresh clone and ended, after `make signoff SIGNOFF_FLAGS=--release`, in SIGNOFF
+PASS with 30 checks passed and none pending, the `lock` and `rebuilt` checks included
+(runs/release-1.0.rst). The flow stages were built from commit b85b19e and only the view stages
+from acbe820, whose one flow change sorts the derate lines of the written SDC files. The final
+database is byte for byte that of route-seventh, so the figures below hold for the release.
+
+Closed in this release: hand-off views of every mode (a timing model of `wide`, `narrow` and
+`shift` at SS and FF with an early twin, the SDC of each mode, the abstract and the pin order,
+committed in `views/` and checked by sign-off), the models' comparison with the netlist, the
+integration notes, the planned size as trial synthesis corrected it, the floorplan without cell
+rows above the north macros, and the proof and schedule checks behind the surviving mutants.
+Open items are listed at the end.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 8330c26 (doc/spec.rst, section 10.9): 4 trellis states, 16
