@@ -68,3 +68,4 @@ route-seventh,2026-12-23,2008cde,6_detail_place wide,77.5,0.0,22.5,,,76962,10049
 route-seventh,2026-12-23,2008cde,final wide SS/FF,27.3,0.0,8.9,0,0,79235,10295.4
 route-seventh,2026-12-23,2008cde,final narrow SS/FF,373.7,0.0,8.9,0,0,79235,10295.4
 route-seventh,2026-12-23,2008cde,final shift SS/FF,1018.8,0.0,8.9,0,0,79235,10295.4
+release-1.0,2026-12-23,acbe820,final wide SS/FF,27.3,0.0,8.9,0,0,79235,10295.4

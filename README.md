@@ -108,8 +108,9 @@ took 19 minutes more.
 The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
 model, clock, whole-top, mutant and scan tests and `signoff run --only lock,design,bench,coverage,mutants`
 beside the flow through placement with the floorplan check and `--early`, as two make jobs; it took
-17 and 21 minutes on a fresh clone with an empty HOME (commits 11f18e6 and 614be9b), against the 20
-aimed at.
+17 and 21 minutes on a fresh clone with an empty HOME (commits 11f18e6 and 614be9b), and 29 minutes
+at commit 313f62f with `make mutant-checks` added, on 5 cores shared with other runs, against the
+20 aimed at.
 
 ## Tools
 
