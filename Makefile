@@ -97,6 +97,8 @@ clean:
 
 include flow/backend.mk
 include flow/views.mk
+include eco/scale.mk
+include eco/function.mk
 
 # ============================================================================
 # Tests and sign-off
@@ -129,7 +131,7 @@ scan-tests: detail_place
 # flow through placement with its floorplan check, the scan shift and the
 # early sign-off run on the placed database. The two halves run as two jobs.
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function ci-layout scale-ci
 
 ci-function: model-tests clock-tests system-tests mutant-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
