@@ -128,6 +128,10 @@ Bits     Field
 [41]     A priori request: the decoder must return this rail's values
 ======== ===========================================================
 
+E0 and E1 are signed. From release 1.1 on each is three quarters of the step's LLR less its a
+priori value, rounded down and saturated to 8 bits (Flint-DET Slice Specification, section 4.5).
+Release 1.0 sends the same values without the scaling.
+
 The beats of a rail leave in order of i and the rails do not interleave, so the decoder recovers
 bit 7 of i by counting. The request bit is set on every beat of the first pass of a two-pass
 block. Per slot, the rails of a block follow the order I1, Q1, I2, Q2 (two passes) or I1, Q1 (one

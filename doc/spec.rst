@@ -245,8 +245,12 @@ with the forward tails in bm (10 bits, no saturation), and then ::
 
     L0 = min(L(2), L(3)) - min(L(0), L(1))
     L1 = min(L(1), L(2)) - min(L(0), L(3))
-    E_i = sat8(L_i - La_i)      (second pass)
-    E_i = sat8(L_i)             (first pass)
+    E_i = sat8(floor(3 * (L_i - La_i) / 4))
+
+where La_i = 0 in the first pass. The floor is an arithmetic shift right by two of the three-fold
+value, so it rounds toward minus infinity (L_i - La_i = -1 gives E_i = -1, and 171 saturates to
+127). The decoder asked for the three-quarter scaling, which holds from release 1.1 on. Release
+1.0 has no scaling and sends sat8(L_i - La_i) in the second pass and sat8(L_i) in the first.
 
 A positive value favours bit 0. The forward LLR unit serves steps 256 to 511 with its own alpha,
 its own branch metrics and beta read from the backward store. The backward LLR unit serves steps
