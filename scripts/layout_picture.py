@@ -5,7 +5,9 @@
 # Run with: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE.def -rd png=FILE.png
 # The DEF is written by OpenROAD from the database; the LEF views come from the kit.
 # With -rd show=M2,M3,... only those layers are drawn: on a routed block the
-# M8 and M9 mesh and the fill would hide everything below them.
+# M8 and M9 mesh and the fill would hide everything below them. With
+# -rd marks=FILE, each line of FILE (x0 y0 x1 y1 in um) is drawn as a filled
+# red box on top, to show the cells of an ECO.
 
 import glob
 import os
@@ -43,5 +45,30 @@ if shown:
         layers.next()
     if not any(layout.get_info(index).name in shown for index in layout.layer_indexes()):
         raise RuntimeError("none of the layers %s is in the layout" % shown)
+# Marked cells
+marks = globals().get("marks", "")
+if marks:
+    shown_layout = view.cellview(index).layout()
+    top = shown_layout.top_cell()
+    mark_layer = shown_layout.layer(pya.LayerInfo(1000, 0, "marks"))
+    count = 0
+    with open(marks) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4:
+                continue
+            x0, y0, x1, y1 = (float(field) for field in fields)
+            top.shapes(mark_layer).insert(pya.DBox(x0, y0, x1, y1))
+            count += 1
+    if not count:
+        raise RuntimeError("no box in %s" % marks)
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@%d" % (index + 1)
+    properties.fill_color = 0xe00000
+    properties.frame_color = 0xe00000
+    properties.dither_pattern = 0
+    properties.visible = True
+    view.insert_layer(view.end_layers(), properties)
+
 view.zoom_fit()
 view.save_image(png, 900, 620)

@@ -132,3 +132,57 @@ fails = "bench"
 name  = "unscaled_cases"
 build = "cp -r tests/cases/. build/flint_det/scale/src/tests/cases/"
 fails = "bench"
+
+# ============================================================================
+# Committed views of 1.1
+# ============================================================================
+
+# make scale-views-commit copies them into views/1.1/ from the views that
+# make scale-views writes from the ECO's final database
+[[rebuilt]]
+committed = "views/1.1/flint_det.lef"
+built     = "$build/scale/views/flint_det.lef"
+
+[[rebuilt]]
+committed = "views/1.1/flint_det.pins.csv"
+built     = "$build/scale/views/flint_det.pins.csv"
+
+[[rebuilt]]
+committed = "views/1.1/flint_det_*.sdc"
+built     = "$build/scale/views/flint_det_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/flint_det_*_*.lib"
+built     = "$build/scale/views/flint_det_*_*.lib"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The ECO starts from the release 1.0 database of the same build folder
+[frozen]
+start  = "$build/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 is a functional ECO on the release 1.0 layout: ports, pins, outline, clock tree and every 1.0 cell stay where 1.0 put them"
+except = []
+
+# ============================================================================
+# Targets of the ECO
+# ============================================================================
+
+# No 1.0 cell moves
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Hold at FF keeps the 8 ps that flat timing at a top loses
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008
+
+# Cells added: the 802 cells of the new cones in the patched netlist
+# (eco/cone.tcl), and a fifth more for the repair of their paths and the
+# hold buffers of the scan inputs
+[[goal]]
+figure = "cells_added"
+max    = 962

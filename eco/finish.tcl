@@ -1,0 +1,128 @@
+# ============================================================================
+# finish.tcl  Fill, final views, parasitics and GDS of the ECO
+# ============================================================================
+
+source [file dirname [info script]]/../flow/session.tcl
+
+# Slow and fast views
+# The kit holds a second, later RVT FF view of the simple cells. It is left
+# out, so that both corners come from one release of the library.
+proc open_corners {name} {
+    global build_dir macro_libs dont_use_cells
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat [corner_libs $corner] $macro_libs] {
+            if {[string match *_250407.* $lib]} continue
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/$name.odb
+    set_dont_use $dont_use_cells
+}
+
+open_corners 6_route
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill and supplies
+# ============================================================================
+
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. The placer fills beside each cell with a filler of
+# the same threshold flavour, so all three are offered.
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+
+utl::teeStringBegin
+catch {check_placement -verbose}
+set placement_faults [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) DPL} $placement_faults]} {
+    error "placement after fill is not legal"
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+
+save_checkpoint final
+write_def $build_dir/final.def
+
+# Boxes of the cells that the ECO added, for the layout picture
+set base_names [dict create]
+set handle [open $build_dir/base_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+    dict set base_names $name 1
+}
+close $handle
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $build_dir/eco_cells.txt w]
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $base_names [$inst getName]] || [string match FILLER* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    puts $handle [format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    incr added
+}
+close $handle
+puts "Cells added by the ECO: $added"
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build_dir/final.v
+
+# The kit has one set of extraction rules, so one extraction serves both
+# corners and the report passes read it for each.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete -force $build_dir/final.spef
+write_spef $build_dir/final.spef
+if {![file exists $build_dir/final.spef]} {
+    error "extraction gave no parasitics"
+}
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The stream is read from the DEF with the platform's layer map. A run-time
+# copy of the platform's layer file names every LEF by its full path; the
+# platform's own copy counts them from the DEF's folder, and the vias of a
+# DEF streamed from elsewhere are lost.
+set handle [open $platform_dir/KLayout/asap7.lyt]
+set layers [read $handle]
+close $handle
+set lef_entries ""
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $layers $lef_entries layers
+set handle [open $build_dir/final.lyt w]
+puts -nonewline $handle $layers
+close $handle
+
+# The SRAM models ship no layout, so their cells stay empty in the stream.
+set gds_files [lmap tag $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds}]
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz \
+    -rd design_name=$design \
+    -rd in_def=[file normalize $build_dir/final.def] \
+    -rd in_files=[join $gds_files " "] \
+    -rd seal_file= \
+    -rd out_file=[file normalize $build_dir/final.gds] \
+    -rd tech_file=[file normalize $build_dir/final.lyt] \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+if {![file exists $build_dir/final.gds]} {
+    error "no GDS written"
+}
