@@ -129,7 +129,8 @@ scan-tests: detail_place
 
 # CI: lock, design, bench and mutants with the own simulations, beside the
 # flow through placement with its floorplan check, the scan shift and the
-# early sign-off run on the placed database. The two halves run as two jobs.
+# early sign-off run on the placed database, and the bench of release 1.1 on
+# its patched copy. The three run as three jobs.
 ci:
 	$(MAKE) -j3 ci-function ci-layout scale-ci
 

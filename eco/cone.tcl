@@ -9,8 +9,19 @@ set netlist  $build_dir/1_synth.v
 
 read_liberty_views
 read_db $base_dir/final.odb
+set_dont_use $dont_use_cells
+set_parasitics
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# The global router loads the routes of the database on its first query,
+# which it answers only while every net has one. It must do so before the
+# edits, so that the incremental route below gives the new nets routes of
+# their own and every other net keeps the one it has.
+if {![grt::have_routes]} {
+    error "the 1.0 database holds no global routes"
+}
+global_route -start_incremental
 
 # The registers whose function changes: both extrinsic bytes of both LLR
 # units, named as the database holds them. Every other register keeps its
@@ -301,10 +312,68 @@ foreach net [$block getNets] {
 }
 
 # ============================================================================
+# Starting places
+# ============================================================================
+
+# Each new cell starts at the mean of the cells it connects to, overlaps
+# allowed; the place step legalizes. A cell whose neighbours are all new
+# waits for a later round.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[string match eco_scale_* [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set start [dict create]
+for {set round 0} {$round < 20 && [dict size $start] < [llength $new_cells]} {incr round} {
+    foreach inst $new_cells {
+        if {[dict exists $start [$inst getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $start [$neighbour getName]]} {
+                    lassign [dict get $start [$neighbour getName]] x y
+                } elseif {[$neighbour isPlaced]} {
+                    lassign [cell_centre $neighbour] x y
+                } else {
+                    continue
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        dict set start [$inst getName] [list $x $y]
+    }
+}
+if {[dict size $start] < [llength $new_cells]} {
+    error "[expr {[llength $new_cells] - [dict size $start]}] new cells have no placed neighbour"
+}
+foreach inst $new_cells {
+    lassign [dict get $start [$inst getName]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
 # Supplies, marks and checks
 # ============================================================================
 
 global_connect
+global_route -end_incremental -congestion_report_file $build_dir/2_cone_congestion.rpt
 
 # Nets whose pins changed are marked for the incremental route
 foreach name [dict keys $changed_nets] {

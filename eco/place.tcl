@@ -10,66 +10,24 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Fill goes back in after routing
-remove_fillers
-
-# ============================================================================
-# Starting places
-# ============================================================================
-
-# Each new cell starts at the mean of the cells it connects to. A cell
-# whose neighbours are all new waits for a later round.
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {[string match eco_scale_* [$inst getName]]} {
-        lappend new_cells $inst
-    }
-}
-if {![llength $new_cells]} {
-    error "no cells of the cone in 2_cone"
-}
-
 proc cell_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Fill goes back in after routing
+remove_fillers
+
+set new_cells {}
 set start [dict create]
-for {set round 0} {$round < 20 && [dict size $start] < [llength $new_cells]} {incr round} {
-    foreach inst $new_cells {
-        if {[dict exists $start [$inst getName]]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                if {[dict exists $start [$neighbour getName]]} {
-                    lassign [dict get $start [$neighbour getName]] x y
-                } elseif {[$neighbour isPlaced]} {
-                    lassign [cell_centre $neighbour] x y
-                } else {
-                    continue
-                }
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {![llength $xs]} continue
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        dict set start [$inst getName] [list $x $y]
+foreach inst [$block getInsts] {
+    if {[string match eco_scale_* [$inst getName]]} {
+        lappend new_cells $inst
+        dict set start [$inst getName] [cell_centre $inst]
     }
 }
-if {[dict size $start] < [llength $new_cells]} {
-    error "[expr {[llength $new_cells] - [dict size $start]}] new cells have no placed neighbour"
-}
-foreach inst $new_cells {
-    lassign [dict get $start [$inst getName]] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+if {![llength $new_cells]} {
+    error "no cells of the cone in 2_cone"
 }
 
 # ============================================================================
