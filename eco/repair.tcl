@@ -10,10 +10,12 @@ if {$mode ni {wide narrow shift}} {
 }
 set source [dict get {wide 4_route narrow 5_wide shift 5_narrow} $mode]
 
-# Margins as in the 1.0 flow: setup a few picoseconds over zero at SS, hold
-# at FF 8 ps over zero for the margin that flat timing at a top loses
+# Margins: setup a few picoseconds over zero at SS, as in the 1.0 flow.
+# Hold at FF must stay 8 ps over zero at sign-off, for what flat timing at a
+# top loses; repair aims 2 ps higher, since it times the nets it buffers on
+# estimated wires.
 set setup_margin 5
-set hold_margin  8
+set hold_margin  10
 
 # ============================================================================
 # Views, parasitics, then constraints
@@ -70,26 +72,19 @@ report_corners "Before repair, mode $mode,"
 report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded
 
 # ============================================================================
-# Cells that stay as they are
+# 1.0 cells
 # ============================================================================
 
-# Every 1.0 cell is marked do-not-touch for the repair, so that none is
-# resized, moved or removed; repair may only buffer their nets and size
-# the cells that the ECO added.
+# Repair may buffer the nets of 1.0 cells but never resize, move or remove
+# one; the check after legalization stops the pass if it did. Marking them
+# do-not-touch is no help, since the resizer then refuses a buffer ahead of
+# any of their pins (RSZ-3006).
 set base_names [dict create]
 set handle [open $build_dir/base_cells.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
     dict set base_names $name 1
 }
 close $handle
-set protected {}
-foreach inst [$block getInsts] {
-    if {[dict exists $base_names [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend protected $inst
-    }
-}
-puts "1.0 cells held for the repair: [llength $protected]"
 
 proc cell_state {} {
     set cells [dict create]
@@ -128,20 +123,34 @@ if {![grt::have_routes]} {
 est::set_parasitics_src placement
 global_route -start_incremental
 
-# Slew on the extracted wires, the scan enable nets included, with the
-# 1.0 flow's 15% margin
+# Slew and capacitance: the 1.0 nets met the 1.0 flow's 15% slew margin, so
+# only a net over the limits themselves is repaired, to keep the resizer
+# away from the 1.0 drivers
 if {$mode ne "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
-repair_design -slew_margin 15 -verbose
+set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Nets over the slew or capacitance limit: $over"
+if {$over} {
+    repair_design -verbose
+}
 hold_scan_enable
 
+# Setup at SS: the new cones are sized first; 1.0 cells are held
+# do-not-touch for this repair alone
 lassign [corner_figures SS] setup
 if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap" -verbose
-    lassign [corner_figures SS] setup
-    if {$setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    set protected {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_names [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend protected $inst
+        }
+    }
+    catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap" -verbose} message
+    puts "Setup repair: $message"
+    foreach inst $protected {
+        $inst setDoNotTouch 0
     }
 }
 
@@ -172,9 +181,12 @@ proc mend_hold {margin} {
         while {[$block findInst eco_hold_buffer_$index] ne "NULL"} {
             incr index
         }
-        insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $name] \
+        if {[catch {insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $name] \
             -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]} message]} {
+            puts "Hold endpoint $name left: $message"
+            continue
+        }
         puts "Hold endpoint $name: buffer eco_hold_buffer_$index"
         incr index
     }
@@ -202,10 +214,6 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-foreach inst $protected {
-    $inst setDoNotTouch 0
-}
-
 # ============================================================================
 # Changed nets
 # ============================================================================
