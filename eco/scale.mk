@@ -139,3 +139,13 @@ signoff-scale: signoff scale-checks
 scale-picture: scale-finish
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(SCALE_DIR)/final.def -rd png=runs/img/layout_scale.png \
 		-rd show=M3,M4,M5 -rd marks=$(SCALE_DIR)/eco_cells.txt
+
+# ============================================================================
+# Frozen-placement exceptions
+# ============================================================================
+
+.PHONY: scale-except
+
+# The removed cells into the except list of the 1.1 configuration
+scale-except: scale-cone
+	python3 eco/except.py $(SCALE_DIR)/cone_removed.txt $(SCALE_CONFIG)

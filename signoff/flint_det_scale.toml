@@ -159,12 +159,69 @@ built     = "$build/scale/views/flint_det_*_*.lib"
 # Frozen layout
 # ============================================================================
 
-# The ECO starts from the release 1.0 database of the same build folder
+# The ECO starts from the release 1.0 database of the same build folder.
+# The cells that the new cones replace (the old cones and the 1.0 repair
+# buffers on them) are removed, and only they may differ. make
+# scale-except writes their list with eco/except.py from the cone step's
+# cone_removed.txt.
 [frozen]
 start  = "$build/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 is a functional ECO on the release 1.0 layout: ports, pins, outline, clock tree and every 1.0 cell stay where 1.0 put them"
-except = []
+except = [
+    "_092843_", "_092844_", "_092845_", "_092846_", "_092847_", "_092848_", "_092849_", "_092850_",
+    "_092851_", "_092852_", "_092853_", "_092854_", "_092855_", "_092856_", "_092857_", "_092858_",
+    "_092859_", "_092860_", "_092861_", "_092862_", "_092863_", "_092864_", "_092865_", "_092866_",
+    "_092867_", "_092868_", "_092869_", "_092870_", "_092871_", "_092872_", "_092873_", "_092874_",
+    "_092875_", "_092876_", "_092877_", "_092878_", "_092879_", "_092880_", "_092881_", "_092882_",
+    "_092883_", "_092884_", "_092885_", "_092886_", "_092887_", "_092888_", "_092889_", "_092890_",
+    "_092891_", "_092892_", "_092893_", "_092894_", "_092895_", "_092896_", "_092897_", "_092898_",
+    "_092899_", "_092900_", "_092901_", "_092902_", "_092903_", "_092904_", "_092905_", "_092906_",
+    "_092907_", "_092908_", "_092909_", "_092910_", "_092911_", "_092912_", "_092913_", "_092914_",
+    "_092915_", "_092916_", "_092917_", "_092918_", "_092919_", "_092920_", "_092921_", "_092922_",
+    "_092923_", "_092924_", "_092925_", "_092926_", "_092927_", "_092928_", "_092929_", "_092930_",
+    "_092931_", "_092932_", "_092933_", "_092934_", "_092935_", "_092936_", "_092937_", "_092938_",
+    "_092939_", "_092940_", "_092941_", "_092942_", "_092943_", "_092944_", "_092945_", "_092946_",
+    "_092947_", "_092948_", "_092949_", "_092950_", "_092951_", "_092952_", "_092953_", "_092954_",
+    "_092955_", "_092956_", "_092957_", "_092958_", "_092959_", "_092960_", "_092961_", "_092962_",
+    "_092963_", "_092964_", "_092965_", "_092966_", "_092967_", "_092968_", "_092969_", "_092970_",
+    "_092971_", "_092972_", "_092973_", "_092974_", "_092975_", "_092976_", "_092977_", "_092978_",
+    "_092979_", "_092980_", "_092981_", "_092982_", "_092983_", "_092984_", "_092985_", "_092986_",
+    "_092987_", "_092988_", "_092989_", "_092990_", "_092991_", "_092992_", "_092993_", "_092994_",
+    "_092995_", "_092996_", "_092997_", "_092998_", "_092999_", "_093000_", "_093001_", "_093002_",
+    "_093003_", "_093004_", "_093005_", "_093006_", "_093007_", "_093008_", "_093009_", "_093010_",
+    "_093011_", "_093012_", "_093013_", "_093014_", "_093015_", "_093016_", "_093017_", "_093018_",
+    "_093019_", "_093020_", "_093021_", "_093022_", "_093023_", "_093024_", "_093025_", "_093026_",
+    "_093027_", "_093028_", "_093029_", "_093030_", "_093031_", "_093032_", "_093033_", "_093034_",
+    "_093035_", "_093036_", "_093037_", "_093040_", "_093041_", "_093042_", "_093049_", "_093050_",
+    "_093051_", "_120846_", "_120847_", "_120848_", "_120849_", "_120850_", "_120851_", "_120852_",
+    "_120853_", "_120854_", "_120855_", "_120856_", "_120857_", "_120858_", "_120859_", "_120860_",
+    "_120861_", "_120862_", "_120863_", "_120864_", "_120865_", "_120866_", "_120867_", "_120868_",
+    "_120869_", "_120870_", "_120871_", "_120872_", "_120873_", "_120874_", "_120875_", "_120876_",
+    "_120877_", "_120878_", "_120879_", "_120880_", "_120881_", "_120882_", "_120883_", "_120884_",
+    "_120885_", "_120886_", "_120887_", "_120888_", "_120889_", "_120890_", "_120891_", "_120892_",
+    "_120893_", "_120894_", "_120895_", "_120896_", "_120897_", "_120898_", "_120899_", "_120900_",
+    "_120901_", "_120902_", "_120903_", "_120904_", "_120905_", "_120906_", "_120907_", "_120908_",
+    "_120909_", "_120910_", "_120911_", "_120912_", "_120913_", "_120914_", "_120915_", "_120916_",
+    "_120917_", "_120918_", "_120919_", "_120920_", "_120921_", "_120922_", "_120923_", "_120924_",
+    "_120925_", "_120926_", "_120927_", "_120928_", "_120929_", "_120930_", "_120931_", "_120932_",
+    "_120933_", "_120934_", "_120935_", "_120936_", "_120937_", "_120938_", "_120939_", "_120940_",
+    "_120941_", "_120942_", "_120943_", "_120944_", "_120945_", "_120946_", "_120947_", "_120948_",
+    "_120949_", "_120950_", "_120951_", "_120952_", "_120953_", "_120954_", "_120955_", "_120956_",
+    "_120957_", "_120958_", "_120959_", "_120960_", "_120961_", "_120962_", "_120963_", "_120964_",
+    "_120965_", "_120966_", "_120967_", "_120968_", "_120969_", "_120970_", "_120971_", "_120972_",
+    "_120973_", "_120974_", "_120975_", "_120976_", "_120977_", "_120978_", "_120979_", "_120980_",
+    "_120981_", "_120982_", "_120983_", "_120984_", "_120985_", "_120986_", "_120987_", "_120988_",
+    "_120989_", "_120990_", "_120991_", "_120994_", "_120995_", "_120996_", "_120997_", "_120998_",
+    "_120999_", "_121000_", "_121001_", "_121002_", "_121003_", "_121004_", "_121005_", "_121006_",
+    "_121007_", "_121008_", "_121009_", "_121010_", "_121011_", "_121012_", "_121013_", "_121014_",
+    "_121015_", "_121016_", "_121017_", "_121018_", "_121019_", "_121020_", "_121021_", "_121022_",
+    "_121023_", "_121024_", "_121025_", "_121026_", "_121027_", "_121028_", "_121029_", "_121030_",
+    "_121031_", "_121032_", "_121033_", "_121034_", "_121035_", "_121036_", "_121037_", "_121038_",
+    "_121039_", "_121040_", "_121041_", "_121042_", "_121043_", "_121044_", "_121062_", "_121063_",
+    "_121064_", "_121071_", "_121072_", "_121073_", "place2299", "place2347", "place2348", "place2349",
+    "place4639",
+]
 
 # ============================================================================
 # Targets of the ECO

@@ -67,7 +67,7 @@ by the flow of commit 2008cde.
 | Cells after synthesis | about 80,000 planned | 79,986 (signoff counts 79,970) | make synth |
 | Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die (32,599.0 um2) | route-seventh |
 | Setup at placement, wide, SS, ideal clocks | at least -62 ps | +77.5 ps | route-seventh |
-| Setup after routing, SS, wide / narrow / shift | 0 | +27.3 / +373.7 / +1018.8 ps | signoff slack, flow reports |
+| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +27.3 / +363.5 / +1018.8 ps | signoff slack |
 | Hold after routing, FF, every mode | 0 | +3.8 ps, on a scan input | signoff slack |
 | Slew at every corner | at most 0.32 ns | 0.312 ns at FF, on a scan-enable pin | signoff electrical |
 | SLVT share of cells | at most 28% | 22.4% | scripts/cell_mix.py |
