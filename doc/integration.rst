@@ -315,3 +315,38 @@ setup and hold at both corners to 0.1 ps. ``make compare-models`` timed every mo
 netlist with its SPEF at a top of one instance: every port group lay within 1.5 ps, against a
 tolerance of 3 ps (runs/model-compare.rst). No top-level router has read the abstract, and the
 models have not been compared with flat timing of sixteen instances.
+
+9. Changes from Release 1.0 to 1.1
+==================================
+
+Release 1.1 changes the function of the extrinsic outputs only (Flint-DET Slice Specification,
+section 4.5). Ports, pin order, outline, abstract and clock tree are those of release 1.0, so the
+top keeps its placement, pin access and clock balancing. The views that the top replaces are
+listed below.
+
+=========================  ===================================================================
+View                       Change in 1.1
+=========================  ===================================================================
+``flint_det.lef``          None (byte for byte that of 1.0)
+``flint_det.pins.csv``     None (byte for byte that of 1.0)
+``flint_det.gds``          New, from the ECO database
+``flint_det.v``, ``.spef`` New, from the ECO database
+``flint_det_MODE.sdc``     Port budgets referred to ``u_fde_apply.weight_word[40]_reg/CLK``,
+                           the register that sign-off picks on the extracted wires, in place of
+                           ``u_bcjr_core.u_apr_rx.beat[0]_reg/CLK``
+``flint_det_MODE_CORNER``  New, written from the ECO database in the same way as 1.0's
+``.lib``
+=========================  ===================================================================
+
+The 1.1 views are committed in ``views/1.1/`` and rebuilt by ``make scale-views``. The SDC
+views of 1.1 are written by ``eco/constraints.tcl``, which reads the extracted parasitics before
+the constraints. The 1.0 views were written the other way round, so the budgets of 1.0 refer to
+a register that sign-off does not take, whose arrival at FF on the 1.0 database is 7.5 ps later
+than that of sign-off's register (runs/route-seventh.rst).
+
+Hold at FF inside the slice and at its inputs is at least +9.4 ps in every mode of 1.1, against
++3.8 ps on ``scan_in[9]`` in 1.0. The scan inputs therefore keep the 8 ps margin of section 1
+like every other path, and the top no longer needs to hold their early arrival to the budget
+exactly. The insertion delay of 1.1 is 325.4 ps from ``clk_wide`` and 323.4 ps from
+``clk_narrow``, 0.8 ps later than in 1.0, because the ECO's routing moved some clock wires. A top
+balanced to the 1.0 arrivals keeps its margins to within that amount.

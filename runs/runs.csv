@@ -69,3 +69,7 @@ route-seventh,2026-12-23,2008cde,final wide SS/FF,27.3,0.0,8.9,0,0,79235,10295.4
 route-seventh,2026-12-23,2008cde,final narrow SS/FF,373.7,0.0,8.9,0,0,79235,10295.4
 route-seventh,2026-12-23,2008cde,final shift SS/FF,1018.8,0.0,8.9,0,0,79235,10295.4
 release-1.0,2026-12-23,acbe820,final wide SS/FF,27.3,0.0,8.9,0,0,79235,10295.4
+eco-scale,2026-12-24,8b6933f,scale 3_place wide SS extrinsic paths,223.9,0.0,,,,,
+eco-scale,2026-12-24,8b6933f,scale final wide SS/FF,26.9,0.0,9.5,0,0,79686,10344.6
+eco-scale,2026-12-24,8b6933f,scale final narrow SS/FF,363.0,0.0,9.5,0,0,79686,10344.6
+eco-scale,2026-12-24,8b6933f,scale final shift SS/FF,1018.8,0.0,9.5,0,0,79686,10344.6

@@ -9,13 +9,20 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Routed layout](runs/img/layout_routed.png)
 
+![Routed layout of release 1.1](runs/img/layout_scale.png)
+
 The picture shows the final database of run route-seventh: M3 (dark blue), M4 and M5 wires and the
 macros' M4 obstructions (hatched); the M6 to M9 grid and the cell outlines are not drawn. The north
 row, with no cell rows between it and the core's north edge, holds the front end's stores (received spectra, weights, the three equalized stacks), the south
 row the forward and backward metric stores, the clock entry gap and the a priori stores. The placed
-picture of an earlier run is `runs/img/layout.png`.
+picture of an earlier run is `runs/img/layout.png`. The second picture is the final database of
+release 1.1 (run eco-scale) with the same layers, and the cells that its ECO added in red: the two
+groups of the new extrinsic cones above and to the right of the south macro row, and the hold
+buffers at the ports.
 
-**Status: signed off.** Run route-seventh rebuilt every stage from an empty build folder on a fresh
+**Status: releases 1.0 and 1.1 signed off.** Release 1.1 (run eco-scale, section Release 1.1)
+ended in SIGNOFF PASS of `signoff/flint_det_scale.toml` on the ECO database, and the 1.0
+configuration in SIGNOFF PASS on the 1.0 database of the same build. Run route-seventh rebuilt every stage from an empty build folder on a fresh
 clone of commit 2008cde with `make signoff SIGNOFF_FLAGS=--record`, and `signoff run
 signoff/flint_det.toml` ended in SIGNOFF PASS with 27 checks passed and none pending
 (runs/route-seventh.rst, runs/signoff.csv). Its floorplan has no cell rows between the north macro
@@ -39,6 +46,64 @@ committed in `views/` and checked by sign-off), the models' comparison with the 
 integration notes, the planned size as trial synthesis corrected it, the floorplan without cell
 rows above the north macros, and the proof and schedule checks behind the surviving mutants.
 Open items are listed at the end.
+
+## Release 1.1
+
+Release 1.1 scales the extrinsic values of both LLR units by three quarters (doc/spec.rst section
+4.5; release 1.0 sends them unscaled). It is a functional ECO on the release 1.0 database. The
+frozen RTL, flow and 1.0 configuration are unchanged and still rebuild 1.0. The RTL, model, model
+tests and regenerated cases of 1.1 are one patch, `eco/scale.patch`, which `make scale-source`
+applies to a copy in `build/flint_det/scale/src`. The ECO is one Tcl file a step in `eco/`
+(`make scale`): synthesis of the patched RTL with the 1.0 script, the new cones of the 32 extrinsic
+registers copied into the 1.0 database and the dead gates removed, the new cells placed with every
+1.0 cell locked, an incremental route of the touched nets, a repair pass for each mode that reads
+the extracted parasitics before the constraints, a second incremental route, fill and GDS. Its
+views are in `views/1.1/`, beside those of 1.0.
+
+Run eco-scale (runs/eco-scale.rst, commits 9245c45 to 8b6933f) rebuilt the 1.0 database from an
+empty build folder with `make final`, signed 1.0 off again (`make signoff`: SIGNOFF PASS, 30
+passed, `lock` and `rebuilt` included), and then ran `make scale`, `make scale-checks` and
+`signoff run signoff/flint_det_scale.toml --record` in the same build folder. That run ended in
+SIGNOFF PASS with 31 checks passed (N/A antenna, levels, record). Its `frozen` check found no 1.0
+cell moved or resized, 860 cells added against a budget of 962, and only the 409 cells of the old
+cones removed. Hold at FF is +9.4 ps in every mode, which closes the scan-input hold of release 1.0
+(+3.8 ps on `scan_in[9]`). The function checks of the patched copy are in
+runs/eco-scale-function.rst: the patched bench passes all 12 runs bit-exact, and sign-off's two
+faults show the 1.0 RTL failing the 1.1 bench and the 1.0 cases failing the 1.1 RTL.
+
+Open in 1.1: `make signoff-scale`, which chains all of the above, has not been run as one command
+on a fresh clone; the clock wires of 10 clock nets were rerouted by the detailed router, so the
+insertion and skew differ from 1.0's by up to 0.8 ps (runs/eco-scale.rst, section 6); the checks
+behind the surviving mutants do not run on the patched copy.
+
+The targets of release 1.1, from run eco-scale, are listed below. Function figures are those of
+sign-off's run on the patched copy.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, cycles per block | at most 2,200 | 2,088 | eco-scale, signoff bench |
+| Bench on the patched RTL, 12 runs bit-exact | pass | PASS, 17 of 17 items | eco-scale, signoff bench |
+| 1.0 RTL under the 1.1 bench, 1.0 cases under the 1.1 RTL | fail | both fail 12 of 12 runs | eco-scale, signoff faults |
+| Coverage of lines and branches | 90% | 99.5% / 98.4% | eco-scale, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | eco-scale, signoff mutants |
+| Gate-level bench, equivalence, RTL comparison | pass | PASS, PASS, PASS | eco-scale, signoff gatesim, equiv, rtl |
+| Rate switches under traffic, patched RTL | at least 0.625 ns | 0.625 ns, 152 checks pass | eco-scale, make scale-system-tests |
+| Scan shift through every chain | 16 chains | 16 chains, 6,973 flops, pass | eco-scale, tests/scan |
+| No 1.0 cell moved | 0 | 0 moved, 0 resized | eco-scale, signoff frozen |
+| Cells added | at most 962 | 860 (802 in the cones, 58 hold buffers) | eco-scale, signoff frozen |
+| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +26.9 / +363.7 / +1018.8 ps | eco-scale, signoff slack |
+| Setup of the extrinsic paths, wide, SS | 0 | +180.1 ps | eco-scale, eco/report.tcl |
+| Hold after routing, FF, every mode | at least 8 ps | +9.4 ps | eco-scale, signoff slack |
+| Slew at every corner | at most 0.32 ns | 0.312 ns at FF | eco-scale, signoff electrical |
+| SLVT share of cells | at most 28% | 22.5% | eco-scale, scripts/cell_mix.py |
+| Insertion delay, wide / narrow | at most 350 ps | 325.4 / 323.4 ps | eco-scale, scripts/clock_targets.tcl |
+| Skew, both functional modes | at most 80 ps | 54.0 ps | eco-scale, scripts/clock_targets.tcl |
+| Branch mismatch into the rate mux | at most 20 ps | 0.2 ps | eco-scale, scripts/clock_targets.tcl |
+| Router markers | 0 | 0 | eco-scale, signoff routing |
+| Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | eco-scale, signoff ir |
+| DRC, LVS | clean | PASS, PASS | eco-scale, signoff drc, lvs |
+| Views read back, models against the netlist | pass, within 3 ps | PASS, every group within 3 ps | eco-scale, make scale-check-views, scale-compare-models |
+| Power on the workload | (recorded) | 84.4 mW | eco-scale, signoff power |
 
 ## RTL freeze
 
@@ -97,6 +162,10 @@ make mutant-checks                                        # proof and schedule c
 make ci                                                   # the checks of continuous integration
 make signoff SIGNOFF_FLAGS=--record                       # the whole rebuild, own scripts and sign-off
 signoff run signoff/flint_det.toml                        # the sign-off run on build/flint_det
+make scale                                                # release 1.1: patched copy, synthesis and ECO
+make scale-checks                                         # its views, own scripts and rate-switch tests
+make scale-views-commit                                   # refresh views/1.1/ from the build
+make signoff-scale                                        # 1.0 rebuild and sign-off, then the ECO and sign-off of 1.1
 ```
 
 The ECO stages (`eco_extract`, `eco_wide`, `eco_narrow`, `eco`, flow/eco.tcl) repair slew, setup
@@ -110,7 +179,9 @@ model, clock, whole-top, mutant and scan tests and `signoff run --only lock,desi
 beside the flow through placement with the floorplan check and `--early`, as two make jobs; it took
 17 and 21 minutes on a fresh clone with an empty HOME (commits 11f18e6 and 614be9b), and 29 minutes
 at commit 313f62f with `make mutant-checks` added, on 5 cores shared with other runs, against the
-20 aimed at.
+20 aimed at. A third job runs the bench of release 1.1 on the patched copy with its two faults
+(`make scale-ci`). `.ci/run` on a fresh clone of commit 8b6933f with an empty HOME passed in 1,596 s
+(27 minutes) on 5 cores shared with the view and check runs of eco-scale.
 
 ## Tools
 
@@ -135,7 +206,8 @@ platform folder; no kit file is kept in this repository.
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Runs table and the record of each run that decided something |
-| `views/` | Committed hand-off views: abstract, timing model of each mode and corner, SDC of each mode, pin order |
+| `views/` | Committed hand-off views: abstract, timing model of each mode and corner, SDC of each mode, pin order; those of release 1.1 in `views/1.1/` |
+| `eco/` | Release 1.1: the patch of the sources, the ECO steps and their make rules |
 
 ## Open items
 
@@ -143,11 +215,13 @@ platform folder; no kit file is kept in this repository.
   against the first estimate of 52,000 cells and 19 macros at 8 states. Eight states gave 114,800
   cells, and 4 states, the size nearest the estimate, 79,622 (runs/synth_states.rst, doc/spec.rst
   section 2.1). The function and the throughput are those of the first plan.
-- Sign-off's worst hold at FF is +3.8 ps, on `scan_in[9]`, where the flow's ECO read +11.2 ps. The
-  flow reads each mode's constraints before the parasitics, so the port budgets take their
-  reference register on unextracted wires, 7.5 ps later at FF than sign-off's. The 8 ps hold
-  margin of the ECO therefore holds inside the block but not on this input. Reading the parasitics
-  first gives sign-off's figure (runs/route-seventh.rst); the flow is not yet changed.
+- Release 1.0: sign-off's worst hold at FF is +3.8 ps, on `scan_in[9]`, where the flow's ECO read
+  +11.2 ps, because the 1.0 flow reads each mode's constraints before the parasitics. The 1.0 flow
+  is left as it is, so that it rebuilds the 1.0 database. Release 1.1 closes it (+9.4 ps), since
+  its repair passes read the parasitics first.
+- Release 1.1: `make signoff-scale` has not been run as one command on a fresh clone, and its clock
+  insertion and skew differ from 1.0's by up to 0.8 ps, because the detailed router rerouted parts
+  of 10 clock nets during the ECO (runs/eco-scale.rst).
 - Three mutants survive (two in all logic, one in control). Mutant 17 is proven equivalent by
   Yosys. Mutants 8 and 92 cannot reach a port under the controller's schedule, and schedule
   assertions in an own RTL bench run fail on planted schedule changes that would make them
