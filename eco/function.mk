@@ -18,3 +18,8 @@ scale-system-tests: scale-source
 # CI: design and bench on the copy, and the planted cross faults
 scale-ci: scale-source scale-model-tests
 	signoff run $(SCALE_CONFIG) --only design,bench,faults --out build/signoff/ci_scale
+
+# The schedule checks behind the surviving mutants, on the patched copy
+.PHONY: scale-schedule-checks
+scale-schedule-checks: scale-source
+	python3 $(SCALE_SRC)/tests/mutants/run_schedule_checks.py --out build/mut/scale_schedule

@@ -104,12 +104,19 @@ of 1.1 were not run, because they need the ECO's netlist and database.
 Stage three now has a 14-bit adder in series before the saturation, and its
 timing is left to the layout ECO.
 
-The proof and the schedule checks behind survivors 8, 17 and 92 were not
-run on the copy. ``tests/mutants/run_schedule_checks.py`` joins its root
-with the paths in the copy's design file, which name the copy from the
-project's root, so it stops with "the RTL bench with the schedule checks did
-not build". The clock tests, the system tests' planted faults and
-expected-value corruptions were not run on the copy either.
+At first ``tests/mutants/run_schedule_checks.py`` did not run on the copy.
+It joined its root with the paths in the copy's design file, which name the
+copy from the project's root, so it stopped with "the RTL bench with the
+schedule checks did not build". The runner now drops leading folders of a
+name until it is found under its root, also in the ``+cases`` argument.
+``make scale-schedule-checks`` then ran the copy's schedule checks on the
+patched RTL and cases: 12 of 12 runs passed with the assertions on, and each
+of the three planted schedule changes failed a run on its schedule line
+(``PASS``, as in 1.0, where the same runner gave the same result after the
+change). The equivalence proof of survivor 17 (``chan_est``, which the
+patch does not touch) was not rerun on the copy. The clock tests, the
+system tests' planted faults and expected-value corruptions were not run on
+the copy either.
 
 The detector unit runner fails its first build in an empty build folder,
 because Verilator does not create a missing parent of its ``-Mdir`` folder::

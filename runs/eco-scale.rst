@@ -208,9 +208,9 @@ tried in this run.
   1.0 stages and the ECO stages ran in one new build folder, in the order
   given in section 1.
 - The clock figures differ from 1.0's by up to 0.8 ps (section 6).
-- ``tests/mutants/run_schedule_checks.py`` does not run on the patched copy
-  (runs/eco-scale-function.rst, section 4), so the schedule checks behind
-  survivors 8 and 92 were not rerun there. The survivors are those of 1.0,
-  in units the patch does not touch.
+- The schedule checks behind survivors 8 and 92 ran on the patched copy
+  after the run (``make scale-schedule-checks``, 12 of 12 runs and the
+  three planted faults as expected), not inside it. The proof of survivor
+  17 was not rerun there; its unit is untouched.
 - The DRC deck ran on 69 of 345 windows, and the macros are typical-only
   black boxes, as in 1.0.

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -40,10 +41,25 @@ def rtl_folder(fault, out):
     return copy
 
 
+# A patched copy's design file names its files from the project's root, so
+# leading folders are dropped until the name is found under this root
+def local(name):
+    parts = Path(name).parts
+    for start in range(len(parts)):
+        candidate = ROOT.joinpath(*parts[start:])
+        if candidate.exists():
+            return candidate
+    return ROOT / name
+
+
+def local_cases(plusargs):
+    return re.sub(r"[+]cases=(\S+)", lambda match: f"+cases={local(match.group(1))}", plusargs)
+
+
 def build(folder, out, settings):
     target = out / "verilator"
     out.mkdir(parents=True, exist_ok=True)
-    sources = [str(folder / Path(name).name) if name.startswith("rtl/") else str(ROOT / name)
+    sources = [str(folder / Path(name).name) if Path(name).parent.name == "rtl" else str(local(name))
                for name in settings["files"]]
     bench = settings["bench"]
     command = [
@@ -51,7 +67,7 @@ def build(folder, out, settings):
         "--timescale", bench["timescale"], "--x-initial", "unique", "--x-assign", "unique",
         "-DSCHEDULE_CHECKS", "--top-module", bench["top"], "--Mdir", str(target), "-o", "bench",
         str(CELLS),
-    ] + sources + [str(CHECKS)] + [str(ROOT / name) for name in bench["files"]]
+    ] + sources + [str(CHECKS)] + [str(local(name)) for name in bench["files"]]
     try:
         result = subprocess.run(command, capture_output=True, text=True)
     except OSError as error:
@@ -92,7 +108,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     settings = design()
     period = settings["clocks"][0]["period_ns"]
-    runs = [f"{plusargs} +period_ns={period}" for plusargs in settings["bench"]["plusargs"]]
+    runs = [f"{local_cases(plusargs)} +period_ns={period}" for plusargs in settings["bench"]["plusargs"]]
     passed = True
 
     # Frozen RTL: every run passes, and each prints nonzero counts
@@ -105,7 +121,7 @@ def main():
     logs = out / "main" / "logs"
     logs.mkdir(exist_ok=True)
     for plusargs in runs:
-        name = plusargs.replace(" +", ",").lstrip("+").split(",period_ns")[0]
+        name = re.sub(r" [+]cases=\S+", "", plusargs).replace(" +", ",").lstrip("+").split(",period_ns")[0]
         closing, schedule, failures = run(binary, plusargs, logs / f"{name}.log")
         good = closing == "BENCH PASS" and not failures and len(schedule) == 2
         passed &= good

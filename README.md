@@ -73,8 +73,8 @@ faults show the 1.0 RTL failing the 1.1 bench and the 1.0 cases failing the 1.1 
 
 Open in 1.1: `make signoff-scale`, which chains all of the above, has not been run as one command
 on a fresh clone; the clock wires of 10 clock nets were rerouted by the detailed router, so the
-insertion and skew differ from 1.0's by up to 0.8 ps (runs/eco-scale.rst, section 6); the checks
-behind the surviving mutants do not run on the patched copy.
+insertion and skew differ from 1.0's by up to 0.8 ps (runs/eco-scale.rst, section 6). The schedule checks behind the surviving mutants ran on the
+patched copy after the run (`make scale-schedule-checks`, now part of `make scale-checks`).
 
 The targets of release 1.1, from run eco-scale, are listed below. Function figures are those of
 sign-off's run on the patched copy.
