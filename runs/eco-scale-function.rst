@@ -109,8 +109,8 @@ It joined its root with the paths in the copy's design file, which name the
 copy from the project's root, so it stopped with "the RTL bench with the
 schedule checks did not build". The runner now drops leading folders of a
 name until it is found under its root, also in the ``+cases`` argument.
-``make scale-schedule-checks`` then ran the copy's schedule checks on the
-patched RTL and cases: 12 of 12 runs passed with the assertions on, and each
+The runner in the copy, which ``make scale-schedule-checks`` now calls, then
+ran the schedule checks on the patched RTL and cases: 12 of 12 runs passed with the assertions on, and each
 of the three planted schedule changes failed a run on its schedule line
 (``PASS``, as in 1.0, where the same runner gave the same result after the
 change). The equivalence proof of survivor 17 (``chan_est``, which the

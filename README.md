@@ -49,7 +49,9 @@ Open items are listed at the end.
 
 ## Release 1.1
 
-Release 1.1 scales the extrinsic values of both LLR units by three quarters (doc/spec.rst section
+Release 1.1 is tagged `v1.1`. Its run, eco-scale, used the ECO scripts of commit 8b6933f, and
+the commits after it added the views, records and the schedule checks on the patched copy. It
+scales the extrinsic values of both LLR units by three quarters (doc/spec.rst section
 4.5; release 1.0 sends them unscaled). It is a functional ECO on the release 1.0 database. The
 frozen RTL, flow and 1.0 configuration are unchanged and still rebuild 1.0. The RTL, model, model
 tests and regenerated cases of 1.1 are one patch, `eco/scale.patch`, which `make scale-source`
