@@ -122,11 +122,22 @@ scale-checks: scale scale-check-views scale-compare-models scale-system-tests sc
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD_DIR)/2_floorplan.odb $(SCALE_DIR)/final.odb
 	CLOCK_DB=$(SCALE_DIR)/final.odb $(OPENROAD) scripts/clock_targets.tcl
 	$(OPENROAD) -python scripts/cell_mix.py $(SCALE_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(SCALE_DIR)/final.odb
-	python3 tests/scan/run_scan_tests.py --netlist $(SCALE_DIR)/final.v
+	python3 tests/scan/run_scan_tests.py --netlist $(SCALE_DIR)/final.v --build build/scan_scale
 
 # The 1.0 rebuild with its own scripts and sign-off, then the ECO, its own
-# scripts and the sign-off of 1.1, recorded
-signoff-scale: signoff scale-checks
+# scripts and the sign-off of 1.1, recorded. Four steps, so that no two
+# detailed routes, and no sign-off run and a detailed route, go side by side
+# (a detailed route takes up to 29 GB of the machine's 48, and a sign-off
+# run beside one was killed for memory):
+#   1. the 1.0 flow to its final database;
+#   2. the ECO's stages beside the 1.0 views;
+#   3. the 1.0 own checks and sign-off beside the 1.1 views and own checks;
+#   4. the sign-off of 1.1, recorded.
+# Each step's make runs at most two jobs; each job keeps its 8 threads.
+signoff-scale:
+	$(MAKE) final
+	$(MAKE) -j2 scale-finish views
+	$(MAKE) -j2 signoff scale-checks
 	signoff run $(SCALE_CONFIG) --record
 
 # ============================================================================

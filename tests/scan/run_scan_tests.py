@@ -333,7 +333,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="6_detail_place", help="checkpoint in build/flint_det")
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one")
+    parser.add_argument("--build", help="working folder under the project's root (default build/scan), "
+                        "so that two runs can go side by side")
     arguments = parser.parse_args()
+    global BUILD
+    if arguments.build:
+        BUILD = ROOT / arguments.build
 
     BUILD.mkdir(parents=True, exist_ok=True)
     start = time.time()
