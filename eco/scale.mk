@@ -116,9 +116,9 @@ scale-compare-models: scale-views
 .PHONY: scale-checks signoff-scale
 
 # Floorplan, clock targets, cell mix and scan shift on the ECO database,
-# the views read back and compared, and the rate-switch simulation of the
-# patched RTL
-scale-checks: scale scale-check-views scale-compare-models scale-system-tests scale-schedule-checks
+# the views read back and compared, the rate-switch simulation of the
+# patched RTL, and the schedule checks and proof behind the surviving mutants
+scale-checks: scale scale-check-views scale-compare-models scale-system-tests scale-schedule-checks scale-mutant-proof
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD_DIR)/2_floorplan.odb $(SCALE_DIR)/final.odb
 	CLOCK_DB=$(SCALE_DIR)/final.odb $(OPENROAD) scripts/clock_targets.tcl
 	$(OPENROAD) -python scripts/cell_mix.py $(SCALE_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(SCALE_DIR)/final.odb
