@@ -204,13 +204,15 @@ tried in this run.
 7. Not run and open
 -------------------
 
-- ``make signoff-scale`` was not run as one command on a fresh clone. The
-  1.0 stages and the ECO stages ran in one new build folder, in the order
-  given in section 1.
+- ``make signoff-scale`` was not run as one command on a fresh clone in
+  this run. The 1.0 stages and the ECO stages ran in one new build folder,
+  in the order given in section 1. Run eco-scale-fresh later did so
+  (runs/eco-scale-fresh.rst) and built the same ECO database.
 - The clock figures differ from 1.0's by up to 0.8 ps (section 6).
 - The schedule checks behind survivors 8 and 92 ran on the patched copy
   after the run (``make scale-schedule-checks``, 12 of 12 runs and the
   three planted faults as expected), not inside it. The proof of survivor
-  17 was not rerun there; its unit is untouched.
+  17 ran on the copy later (``make scale-mutant-proof``, now part of
+  ``make scale-checks``): equivalent, and its planted fault fails.
 - The DRC deck ran on 69 of 345 windows, and the macros are typical-only
   black boxes, as in 1.0.

@@ -73,3 +73,6 @@ eco-scale,2026-12-24,8b6933f,scale 3_place wide SS extrinsic paths,223.9,0.0,,,,
 eco-scale,2026-12-24,8b6933f,scale final wide SS/FF,26.9,0.0,9.5,0,0,79686,10344.6
 eco-scale,2026-12-24,8b6933f,scale final narrow SS/FF,363.0,0.0,9.5,0,0,79686,10344.6
 eco-scale,2026-12-24,8b6933f,scale final shift SS/FF,1018.8,0.0,9.5,0,0,79686,10344.6
+eco-scale-fresh,2026-12-24,b0827b0,scale final wide SS/FF,26.9,0.0,9.5,0,0,79686,10344.6
+eco-scale-fresh,2026-12-24,b0827b0,scale final narrow SS/FF,363.0,0.0,9.5,0,0,79686,10344.6
+eco-scale-fresh,2026-12-24,b0827b0,scale final shift SS/FF,1018.8,0.0,9.5,0,0,79686,10344.6

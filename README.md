@@ -20,9 +20,11 @@ release 1.1 (run eco-scale) with the same layers, and the cells that its ECO add
 groups of the new extrinsic cones above and to the right of the south macro row, and the hold
 buffers at the ports.
 
-**Status: releases 1.0 and 1.1 signed off.** Release 1.1 (run eco-scale, section Release 1.1)
-ended in SIGNOFF PASS of `signoff/flint_det_scale.toml` on the ECO database, and the 1.0
-configuration in SIGNOFF PASS on the 1.0 database of the same build. Run route-seventh rebuilt every stage from an empty build folder on a fresh
+**Status: releases 1.0 and 1.1 signed off.** Release 1.1 (runs eco-scale and eco-scale-fresh,
+section Release 1.1) ended in SIGNOFF PASS of `signoff/flint_det_scale.toml` on the ECO database,
+and the 1.0 configuration in SIGNOFF PASS on the 1.0 database of the same build. Run
+eco-scale-fresh did both with one command, `make signoff-scale`, on a fresh clone of commit
+b0827b0 with an empty build folder. Run route-seventh rebuilt every stage from an empty build folder on a fresh
 clone of commit 2008cde with `make signoff SIGNOFF_FLAGS=--record`, and `signoff run
 signoff/flint_det.toml` ended in SIGNOFF PASS with 27 checks passed and none pending
 (runs/route-seventh.rst, runs/signoff.csv). Its floorplan has no cell rows between the north macro
@@ -73,10 +75,20 @@ cones removed. Hold at FF is +9.4 ps in every mode, which closes the scan-input 
 runs/eco-scale-function.rst: the patched bench passes all 12 runs bit-exact, and sign-off's two
 faults show the 1.0 RTL failing the 1.1 bench and the 1.0 cases failing the 1.1 RTL.
 
-Open in 1.1: `make signoff-scale`, which chains all of the above, has not been run as one command
-on a fresh clone; the clock wires of 10 clock nets were rerouted by the detailed router, so the
-insertion and skew differ from 1.0's by up to 0.8 ps (runs/eco-scale.rst, section 6). The schedule checks behind the surviving mutants ran on the
-patched copy after the run (`make scale-schedule-checks`, now part of `make scale-checks`).
+Run eco-scale-fresh (runs/eco-scale-fresh.rst) ran `make signoff-scale`, which chains all of the
+above, as one command on a fresh clone of commit b0827b0 with an empty build folder: 4 hours 18
+minutes on 13 cores, ending in `SIGNOFF PASS flint_det: 30 passed` and `SIGNOFF PASS
+flint_det_scale: 31 passed`. Its 1.0 final DEF is that of release 1.0, and its ECO database's final
+DEF is byte for byte that of run eco-scale, so the figures below hold for both runs.
+
+Open in 1.1: the detailed router rerouted parts of 10 clock nets during the ECO routes, so the
+insertion and skew differ from 1.0's by up to 0.8 ps (runs/eco-scale.rst, section 6), where the
+unchanged tree should give 1.0's figures. A scratch route with every unchanged net held did not
+converge (166 markers after 61 iterations); holding only the clock nets is the next trial
+(runs/eco-held-route.rst, scripts in `eco/trial/`, not part of the ECO). The schedule checks and
+the proof behind the surviving mutants ran on the patched copy after run eco-scale (`make
+scale-schedule-checks` and `make scale-mutant-proof`, both now part of `make scale-checks`; the
+proof was added after commit b0827b0 and so was not part of run eco-scale-fresh).
 
 The targets of release 1.1, from run eco-scale, are listed below. Function figures are those of
 sign-off's run on the patched copy.
@@ -168,7 +180,13 @@ make scale                                                # release 1.1: patched
 make scale-checks                                         # its views, own scripts and rate-switch tests
 make scale-views-commit                                   # refresh views/1.1/ from the build
 make signoff-scale                                        # 1.0 rebuild and sign-off, then the ECO and sign-off of 1.1
+make scale-mutant-proof                                   # the proof behind survivor 17 on the patched copy
 ```
+
+`make signoff-scale` runs in four steps so that no two detailed routes, and no sign-off run and a
+detailed route, run side by side: the 1.0 flow, then the ECO beside the 1.0 views, then the 1.0
+sign-off beside the 1.1 views and own checks, then the 1.1 sign-off. From an empty build folder it
+took 4 hours 18 minutes (run eco-scale-fresh) and needs up to about 30 GB of memory.
 
 The ECO stages (`eco_extract`, `eco_wide`, `eco_narrow`, `eco`, flow/eco.tcl) repair slew, setup
 at SS and hold at FF on the extracted wires of the routed database and reroute only the nets they
@@ -221,9 +239,10 @@ platform folder; no kit file is kept in this repository.
   +11.2 ps, because the 1.0 flow reads each mode's constraints before the parasitics. The 1.0 flow
   is left as it is, so that it rebuilds the 1.0 database. Release 1.1 closes it (+9.4 ps), since
   its repair passes read the parasitics first.
-- Release 1.1: `make signoff-scale` has not been run as one command on a fresh clone, and its clock
-  insertion and skew differ from 1.0's by up to 0.8 ps, because the detailed router rerouted parts
-  of 10 clock nets during the ECO (runs/eco-scale.rst).
+- Release 1.1: its clock insertion and skew differ from 1.0's by up to 0.8 ps, because the
+  detailed router rerouted parts of 10 clock nets during the ECO (runs/eco-scale.rst). Holding
+  every unchanged wire did not route clean (runs/eco-held-route.rst); holding the clock wires only
+  has not been tried to the end.
 - Three mutants survive (two in all logic, one in control). Mutant 17 is proven equivalent by
   Yosys. Mutants 8 and 92 cannot reach a port under the controller's schedule, and schedule
   assertions in an own RTL bench run fail on planted schedule changes that would make them
