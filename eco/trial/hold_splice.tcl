@@ -19,19 +19,24 @@ set sblock [[$scratch getChip] getBlock]
 set handle [open $build_dir/${target}_marked.txt]
 set names [split [string trim [read $handle]] \n]
 close $handle
-set copied 0
 foreach name $names {
-    set src [$sblock findNet $name]
-    set dst [$block findNet $name]
-    if {$src eq "NULL" || $dst eq "NULL"} { error "net $name missing" }
-    if {[$src isSpecial]} { error "marked net $name was held" }
+    set net [$sblock findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} { error "marked net $name missing or held" }
+}
+# Every net that the scratch session left regular (the marked ones, and with
+# HOLD=clock every signal net) takes its wire from there
+set copied 0
+foreach src [$sblock getNets] {
+    if {[$src isSpecial]} continue
+    set dst [$block findNet [$src getName]]
+    if {$dst eq "NULL"} { error "net [$src getName] missing" }
     wire_copy $src $dst $block $tech
-    if {[wire_shapes $src] ne [wire_shapes $dst]} { error "copy of $name differs" }
+    if {[wire_shapes $src] ne [wire_shapes $dst]} { error "copy of [$src getName] differs" }
     incr copied
 }
 puts "Wires copied: $copied"
-# Held nets: their wires in the scratch database are the special shapes of
-# the database they came from, so nothing to copy
+# Held nets keep the wires of this database: in the scratch database they
+# are the special shapes made from them
 utl::teeStringBegin
 check_drc -output_file $build_dir/${target}_check_drc.rpt
 set log [utl::teeStringEnd]
