@@ -227,7 +227,7 @@ platform folder; no kit file is kept in this repository.
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Runs table and the record of each run that decided something |
 | `views/` | Committed hand-off views: abstract, timing model of each mode and corner, SDC of each mode, pin order; those of release 1.1 in `views/1.1/` |
-| `eco/` | Release 1.1: the patch of the sources, the ECO steps and their make rules |
+| `eco/` | Release 1.1: the patch of the sources, the ECO steps and their make rules; `eco/trial/` holds trial scripts that are not part of the ECO (runs/eco-held-route.rst) |
 
 ## Open items
 
