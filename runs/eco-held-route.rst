@@ -13,7 +13,7 @@ trial, named held-route, tried the method of 'signoff help closing'
 DEF, with the held nets made special and their wires turned into special
 wires, and splice the new wires back into the database. It ran outside
 ``make`` on the ECO database of run eco-scale (``scale/3_place.odb``), with
-the scripts now in ``eco/trial/``. None of them is part of the ECO yet.
+scripts that stood in ``eco/trial/`` at commit df635ac. Section 4 says how they became part of the ECO.
 
 1. Wire copy between databases
 ------------------------------
@@ -49,11 +49,46 @@ iteration, when the run was stopped (2 hours 55 minutes on 2 cores, peak
 without a marker. No marker report was written, so which rules bind was
 not read.
 
-3. Next
--------
+3. Only the clock nets held
+---------------------------
 
-Hold only the clock nets (``HOLD=clock``, 321 nets), so that the router
-may still move signal wires near the new cells, and splice the result with
-``eco/trial/hold_splice.tcl`` (written, not yet run). If that routes clean,
-both ECO routes take it, and the 1.1 database, views and sign-off are
-built again; the clock figures must then equal 1.0's.
+The same split, with ``HOLD=clock``, held the 321 clock nets that carry
+wires as special wires and left every signal net free, on the same
+database and guides. The router ended clean: its markers per iteration
+were 2,006, 387, 392, 14, 14 and 0, in 35 minutes (mostly on 2 cores,
+then 8), with a peak of 28.7 GB. The splice of that result was not run
+in this trial, since the machine stopped during it.
+
+4. Into the ECO
+---------------
+
+Holding the clock nets became the ECO's route (``eco/route.tcl``, run in
+three sessions by ``eco/route.sh`` for both ECO routes): ``PASS=split``
+(global routes of the marked nets, DEF and guides), ``PASS=held`` (the
+scratch session with the clock nets held; a marked clock net, a clock net
+without a wire or a router marker stops it) and ``PASS=splice`` (every
+net that the scratch session left regular takes its wire from there, each
+copy compared shape by shape; every clock net keeps its own wire, compared
+with the held shapes that the router saw; antennas checked). The
+trial's step scripts were folded into it; the wire copy is
+``eco/wires.tcl``. ``scripts/compare_clock_wires.tcl`` (``make
+scale-clock-wires``, part of ``scale-checks``) compares every clock net of
+the ECO's final database with 1.0's.
+
+Before the full run, the three passes ran on a small ASAP7 design routed
+by the stock flow, with 10 signal nets marked: 6 clock nets held, 0
+markers, 435 wires copied, 6 clock wires equal to their held shapes, in 27
+seconds. The checks were seen to fail there on planted faults:
+
+- a clock segment moved by 36 units in the DEF between the passes:
+  ``held wire of clock net clknet_0_clk differs from its wire here``;
+- ``COPY_FAULT=1`` in the splice: ``copied wire of req_msg[0] differs
+  from its source``;
+- ``compare_clock_wires.tcl`` against that design's global-route
+  database, whose nets have no wires: 6 of 6 clock nets differ, FAIL
+  (against its routed database: PASS).
+
+On the full design, ``compare_clock_wires.tcl`` also failed as it should
+on the final database of run eco-scale, made by the route before this
+change (with the script's trial version, whose comparison is the same):
+12 clock nets differ from 1.0's, among them the trunk ``clock_root``.

@@ -1,12 +1,12 @@
 # ============================================================================
-# check_copy_wires.tcl  Check of copy_wires.tcl (trial)
+# check_copy_wires.tcl  Check of eco/wires.tcl (trial)
 # ============================================================================
 
 # Copies every signal net's wire of ROUTED (an ECO database with wires) into
 # the same nets of PLACED (an ECO database before routing), and compares the
 # shapes of every net. Fails on any difference or on no net copied.
 # Usage: ROUTED=... PLACED=... openroad -no_init -exit eco/trial/check_copy_wires.tcl
-source [file dirname [info script]]/copy_wires.tcl
+source [file dirname [info script]]/../wires.tcl
 read_db $::env(ROUTED)
 set b1 [ord::get_db_block]
 set db2 [odb::dbDatabase_create]

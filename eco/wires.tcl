@@ -1,5 +1,5 @@
 # ============================================================================
-# copy_wires.tcl  Wires of a net copied between two databases (trial)
+# wires.tcl  Wires of a net copied between two databases, and compared
 # ============================================================================
 
 # A path's rule follows it as a RULE entry: the destination's layer rule
