@@ -117,10 +117,12 @@ clock-tests:
 system-tests:
 	python3 tests/system/run_system_tests.py
 
-# The equivalence proof of mutant 17 and the schedule checks behind
+# The equivalence proof of mutant 17, the schedule proofs and checks behind
 # mutants 8 and 92, each with its planted failures
 mutant-checks:
 	tests/mutants/prove_chan_est.sh build/mut/chan_est
+	tests/mutants/prove_op_word.sh build/mut/op_word
+	tests/mutants/prove_hold_order.sh build/mut/hold_order
 	python3 tests/mutants/run_schedule_checks.py --out build/mut/schedule
 
 # Shift through every chain of the placed netlist

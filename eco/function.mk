@@ -19,11 +19,13 @@ scale-system-tests: scale-source
 scale-ci: scale-source scale-model-tests
 	signoff run $(SCALE_CONFIG) --only design,bench,faults --out build/signoff/ci_scale
 
-# The equivalence proof behind surviving mutant 17, on the patched copy's
-# chan_est (run from the copy's root, since the script reads rtl/ there)
+# The proofs behind the surviving mutants on the patched copy (run from the
+# copy's root, since the scripts read rtl/ there)
 .PHONY: scale-mutant-proof
 scale-mutant-proof: scale-source
 	cd $(SCALE_SRC) && tests/mutants/prove_chan_est.sh $(CURDIR)/build/mut/scale_chan_est
+	cd $(SCALE_SRC) && tests/mutants/prove_op_word.sh $(CURDIR)/build/mut/scale_op_word
+	cd $(SCALE_SRC) && tests/mutants/prove_hold_order.sh $(CURDIR)/build/mut/scale_hold_order
 
 # The schedule checks behind the surviving mutants, on the patched copy
 .PHONY: scale-schedule-checks

@@ -36,10 +36,12 @@ backs each verdict is listed in the table below.
 Number Draw    Mutation                                              Verdict        Backed by
 ====== ======= ===================================================== ============== ==========================================
 8      all     ``bcjr_fetch.sv:131``, write mask bit 22 of           Not reachable  Schedule assertion on the hold order,
-               ``hold_forward`` stuck at 1                                          seen to fail on two planted faults
+               ``hold_forward`` stuck at 1                                          seen to fail on two planted faults, and
+                                                                                    its PDR proof (section 4)
 17     all     ``chan_est.sv:183``, bit 0 of ``power`` stuck at 1    Equivalent     Yosys equivalence proof of the unit
-92     control ``bcjr_fwd.sv:151``, ``op6.valid`` stuck at 1 in      Not reachable  Schedule assertion on the operation
-               ``partner_rd_en``                                                    words, seen to fail on a planted fault
+92     control ``bcjr_fwd.sv:151``, ``op6.valid`` stuck at 1 in      Equivalent     Schedule assertion on the operation
+               ``partner_rd_en``                                                    words, seen to fail on a planted fault,
+                                                                                    and its induction proof (section 4)
 ====== ======= ===================================================== ============== ==========================================
 
 2. Survivor 17, equivalent
@@ -152,14 +154,70 @@ The swapped pair order and the prefetch in its second half each pass all
 12 runs of the bench without the checks, so the checks are what would
 stop a schedule change that makes mutant 8 or 92 reachable.
 
-4. Open
+4. Formal proofs of the schedule
+--------------------------------
+
+Two SymbiYosys jobs prove the schedule claims over every input sequence.
+Each wraps the unchanged ``bcjr_core`` with every input free, so the proofs
+hold whatever the rest of the slice drives, and assumes only reset in the
+first cycle. The detector's own store assertions are dropped from the job,
+because with free inputs they are not what it proves; a count check makes
+sure that only the wrapper's assertions remain. Each script passes only if
+the frozen RTL is proven and each planted fault of
+``tests/mutants/faults`` gives a counterexample from reset. A time-out
+(``PROOF_SECONDS``, 600 s and 900 s) or an undecided result fails it, as
+was seen with ``PROOF_SECONDS=1``. Both are part of ``make
+mutant-checks``.
+
+The table below lists the two proofs.
+
+======================================= ======== ================================================== ====================
+Script                                  Survivor Property                                           Engine
+======================================= ======== ================================================== ====================
+``tests/mutants/prove_op_word.sh``      92       (busy and second half) implies valid, at every     k-induction, depth
+                                                 stage from ``op_next`` to ``op7`` of both loops,   16 (smtbmc, yices)
+                                                 and ``partner_rd_en`` equal to (busy and second
+                                                 half) of ``op6``
+``tests/mutants/prove_hold_order.sh``   8        the two assertions of ``hold_order_check``,        PDR (abc pdr)
+                                                 rebuilt on ``op2`` and ``fresh2`` of
+                                                 ``bcjr_fetch``
+======================================= ======== ================================================== ====================
+
+The runs at the commit that added them printed::
+
+    SBY 17:01:41 [op_word] summary: successful proof by k-induction.
+    PASS: busy second-half operation words are valid in every stage, so mutant 92 (bcjr_fwd.sv:151) is not reachable
+      failed assertion op_word_proof.forward_op6 step 13
+      failed assertion op_word_proof.partner_read step 13
+    FAIL (expected): fault prefetch_second_half gives a busy second-half word without valid in stage 6 and a changed partner_rd_en
+    PASS
+
+    SBY 17:02:20 [hold_order] engine_0: Property proved.  Time =     0.78 sec
+    PASS: every odd step reads the hold of its own slot's even step, so mutant 8 (bcjr_fetch.sv:131) is read by no valid busy step
+    FAIL (expected): fault even_step_skipped breaks own_load in a trace from reset
+    FAIL (expected): fault pair_order_swapped breaks slot_order in a trace from reset
+    PASS
+
+The first takes 22 s and the second 7 minutes on two cores, most of it in
+replaying the faults' traces (536 and 1,059 cycles) from reset.
+
+Mutant 92 changes only ``partner_rd_en``, and the first proof shows the
+frozen RTL's enable equal to the mutant's expression in every reachable
+state. The mutant's state therefore follows the frozen RTL's from reset
+cycle by cycle, so it is equivalent at every output. Mutant 8 is covered
+less far. Plain k-induction does not close its property, because a stall
+can hold an odd step off for any number of cycles, so only the one PDR
+engine proves it. The SRAM models' read data is left free in that job,
+which widens what is proven. The proof shows that no valid busy odd step
+reads a hold that another step wrote.
+
+5. Open
 -------
 
-The assertions guard the schedule, not the mutants, so the sign-off
-check still counts 8 and 92 as survivors. They check the 12 simulated runs
-only, and no formal proof covers survivors 8 and 92 over every input
-sequence. For mutant 8, that the wrong bit read by a prefetch or by an
-idle slot's step reaches no store or extrinsic word still rests on reading
-and on the instrumented runs alone. Sign-off's own bench does not run the
-assertions, because its rules forbid the bind, so they are checked only
-when ``tests/mutants/run_schedule_checks.py`` is run.
+The sign-off check still counts 8 and 92 as survivors, since it tries no
+proof on a design of this size. For mutant 8, that the wrong bit read by
+a prefetch or by an idle slot's step reaches no store or extrinsic word
+still rests on reading and on the instrumented runs alone, and no second
+engine cross-checks its PDR proof. Sign-off's own bench does not run the
+simulation assertions, because its rules forbid the bind, so they are
+checked only when ``tests/mutants/run_schedule_checks.py`` is run.

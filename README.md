@@ -172,7 +172,7 @@ make views                                                # abstract, timing mod
 make check-views                                          # the views read back against the final reports
 make compare-models                                       # each timing model against the netlist at a top
 make views-commit                                         # refresh views/ from the build
-make mutant-checks                                        # proof and schedule checks behind the surviving mutants
+make mutant-checks                                        # proofs and schedule checks behind the surviving mutants
 make ci                                                   # the checks of continuous integration
 make signoff SIGNOFF_FLAGS=--record                       # the whole rebuild, own scripts and sign-off
 signoff run signoff/flint_det.toml                        # the sign-off run on build/flint_det
@@ -243,11 +243,13 @@ platform folder; no kit file is kept in this repository.
   detailed router rerouted parts of 10 clock nets during the ECO (runs/eco-scale.rst). Holding
   every unchanged wire did not route clean (runs/eco-held-route.rst); holding the clock wires only
   has not been tried to the end.
-- Three mutants survive (two in all logic, one in control). Mutant 17 is proven equivalent by
-  Yosys. Mutants 8 and 92 cannot reach a port under the controller's schedule, and schedule
-  assertions in an own RTL bench run fail on planted schedule changes that would make them
-  reachable (runs/mutant-survivors.rst, `make mutant-checks`). Sign-off's bench does not run those
-  assertions, and no formal proof covers 8 and 92.
+- Three mutants survive (two in all logic, one in control), and sign-off's check counts them.
+  Mutant 17 is proven equivalent by Yosys. Mutant 92 is proven equivalent from reset by a
+  k-induction proof of the operation words, and the hold order that keeps mutant 8 unread is
+  proven by PDR with SymbiYosys; each proof fails on its planted schedule faults
+  (runs/mutant-survivors.rst, `make mutant-checks`). That the bit which mutant 8 corrupts, read
+  only by prefetches and idle steps, reaches no store or extrinsic word is not proven, and no
+  second engine checks the PDR proof.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
 - Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345 in route-seventh), and
