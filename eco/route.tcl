@@ -13,8 +13,9 @@
 #                of marked nets for the scratch session
 #   PASS=held    scratch session: clock nets held, detailed routes
 #   PASS=splice  the signal wires of the scratch session copied into the
-#                database and compared, the clock wires compared with their
-#                held shapes, antennas checked, parasitics
+#                database and compared entry by entry, the clock wires
+#                compared with their held shapes, antennas checked,
+#                parasitics
 # SOURCE and TARGET name the checkpoints in the ECO folder.
 
 source [file dirname [info script]]/../flow/session.tcl
@@ -136,8 +137,8 @@ exit
 
 # The scratch session reads the DEF, since read_db of a database whose nets
 # are later made special stops the router. Each clock net becomes special
-# and its wire special wires of the same shapes, which the router routes
-# around and never moves.
+# and its wire special wires of the same shapes, patches included, which
+# the router routes around and never moves.
 proc hold_net {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -166,6 +167,10 @@ proc hold_net {net} {
         }
     }
     odb::delete_dbWirePathItr $itr
+    foreach box [patch_boxes $wire] {
+        odb::dbSBox_create $swire {*}$box NONE
+        incr shapes
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
     return $shapes
@@ -281,7 +286,7 @@ foreach src [$scratch_block getNets] {
         error "clock net [$src getName] was not held in the scratch database"
     }
     wire_copy $src $dst $block $tech
-    if {[wire_shapes $src] ne [wire_shapes $dst]} {
+    if {[wire_entries $src] ne [wire_entries $dst] || [wire_shapes $src] ne [wire_shapes $dst]} {
         error "copied wire of [$src getName] differs from its source"
     }
     incr copied
@@ -315,8 +320,13 @@ proc special_shapes {net} {
 set held 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} continue
     set shapes [wire_shapes $net]
-    if {![llength $shapes]} continue
+    foreach box [patch_boxes [$net getWire]] {
+        lassign $box layer x1 y1 x2 y2
+        lappend shapes [list S [$layer getName] $x1 $y1 $x2 $y2]
+    }
+    set shapes [lsort $shapes]
     set src [$scratch_block findNet [$net getName]]
     if {$src eq "NULL" || ![$src isSpecial]} {
         error "clock net [$net getName] was not held in the scratch database"

@@ -17,6 +17,25 @@ proc path_rule {dec layer dst_block dst_tech} {
     return $dst
 }
 
+# Offsets of a patch rectangle
+# The decoder hands them only by reference, so they are read from the raw
+# wire: the RECT entry holds the first and three operand entries follow.
+proc patch_offsets {wire index} {
+    set rect_code    14
+    set operand_code 11
+    if {([$wire getOpcode $index] & 0x1f) != $rect_code} {
+        error "wire entry $index of [[$wire getNet] getName] is no patch rectangle"
+    }
+    set offsets [list [$wire getData $index]]
+    for {set entry [expr {$index + 1}]} {$entry <= $index + 3} {incr entry} {
+        if {([$wire getOpcode $entry] & 0x1f) != $operand_code} {
+            error "patch rectangle of [[$wire getNet] getName] lacks operand $entry"
+        }
+        lappend offsets [$wire getData $entry]
+    }
+    return $offsets
+}
+
 # Copy the wire of a net from one database into the same-named net of another
 # by decoding and encoding it: layers and tech vias by name, terminals by name.
 proc wire_copy {src_net dst_net dst_block dst_tech} {
@@ -68,9 +87,9 @@ proc wire_copy {src_net dst_net dst_block dst_tech} {
             } \
             $odb::dbWireDecoder_POINT {
                 lassign [$dec getPoint] x y
-                # COPY_FAULT moves every copied point by one unit, so that
-                # the comparison is seen to fail
-                if {[info exists ::env(COPY_FAULT)]} { incr x }
+                # COPY_FAULT=point moves every copied point by one unit, so
+                # that the comparison is seen to fail
+                if {[info exists ::env(COPY_FAULT)] && $::env(COPY_FAULT) eq "point"} { incr x }
                 set ids([$dec getJunctionId]) [$enc addPoint $x $y]
             } \
             $odb::dbWireDecoder_POINT_EXT {
@@ -88,12 +107,12 @@ proc wire_copy {src_net dst_net dst_block dst_tech} {
                 set ids([$dec getJunctionId]) [$enc addVia $via]
             } \
             $odb::dbWireDecoder_RECT {
-                # The decoder hands the offsets only by reference, so the
-                # patch's box is read from the wire and made relative to
-                # the current point again
-                set shape [$src getShape [$dec getJunctionId]]
-                $enc addRect [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-                    [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]
+                # COPY_FAULT=patch writes every patch empty
+                if {[info exists ::env(COPY_FAULT)] && $::env(COPY_FAULT) eq "patch"} {
+                    $enc addRect 0 0 0 0
+                } else {
+                    $enc addRect {*}[patch_offsets $src [$dec getJunctionId]]
+                }
             } \
             $odb::dbWireDecoder_ITERM {
                 set it [$dec getITerm]
@@ -115,6 +134,86 @@ proc wire_copy {src_net dst_net dst_block dst_tech} {
     odb::delete_dbWireDecoder $dec
     odb::delete_dbWireEncoder $enc
     return $n
+}
+
+# Patch rectangles of a wire, each on the decoder's current layer and
+# placed at the last point
+proc patch_boxes {wire} {
+    set dec [odb::new_dbWireDecoder]
+    $dec begin $wire
+    set boxes {}
+    set x 0
+    set y 0
+    while 1 {
+        set op [$dec next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_POINT} {
+            lassign [$dec getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$dec getPoint_ext] x y
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lassign [patch_offsets $wire [$dec getJunctionId]] x1 y1 x2 y2
+            lappend boxes [list [$dec getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    odb::delete_dbWireDecoder $dec
+    return $boxes
+}
+
+# Every entry of a wire in order, with layers, vias, rules and terminals by
+# name and patch rectangles by their offsets, for comparison across
+# databases. The shapes below leave the patches out.
+proc wire_entries {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set dec [odb::new_dbWireDecoder]
+    $dec begin $wire
+    set out {}
+    while 1 {
+        set op [$dec next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        switch -- $op \
+            $odb::dbWireDecoder_PATH {
+                lappend out [list PATH [[$dec getLayer] getName] [$dec getWireType]]
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                lappend out [list JUNCTION [$dec getJunctionValue] [[$dec getLayer] getName] [$dec getWireType]]
+            } \
+            $odb::dbWireDecoder_SHORT {
+                lappend out [list SHORT [$dec getJunctionValue] [[$dec getLayer] getName]]
+            } \
+            $odb::dbWireDecoder_VWIRE {
+                lappend out [list VWIRE [$dec getJunctionValue] [[$dec getLayer] getName]]
+            } \
+            $odb::dbWireDecoder_POINT {
+                lappend out [list POINT {*}[$dec getPoint]]
+            } \
+            $odb::dbWireDecoder_POINT_EXT {
+                lappend out [list POINT_EXT {*}[$dec getPoint_ext]]
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                lappend out [list TECH_VIA [[$dec getTechVia] getName]]
+            } \
+            $odb::dbWireDecoder_VIA {
+                lappend out [list VIA [[$dec getVia] getName]]
+            } \
+            $odb::dbWireDecoder_RECT {
+                lappend out [list RECT {*}[patch_offsets $wire [$dec getJunctionId]]]
+            } \
+            $odb::dbWireDecoder_ITERM {
+                set it [$dec getITerm]
+                lappend out [list ITERM "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+            } \
+            $odb::dbWireDecoder_BTERM {
+                lappend out [list BTERM [[$dec getBTerm] getName]]
+            } \
+            $odb::dbWireDecoder_RULE {
+                lappend out [list RULE [[[$dec getRule] getNonDefaultRule] getName]]
+            } \
+            default { error "unknown wire opcode $op" }
+    }
+    odb::delete_dbWireDecoder $dec
+    return $out
 }
 
 # The shapes of a wire as a sorted list, for comparison

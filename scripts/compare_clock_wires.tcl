@@ -2,8 +2,9 @@
 # compare_clock_wires.tcl  Clock wires of an ECO database against 1.0
 # ============================================================================
 
-# Compares the wire shapes of every clock net of ECO (an ECO database) with
-# those of the same net in BASE (the 1.0 final database), and counts the
+# Compares the wire of every clock net of ECO (an ECO database) with that
+# of the same net in BASE (the 1.0 final database), entry by entry and
+# patches included, and counts the
 # signal nets present in both whose wires differ. Fails if any clock net
 # differs, if the two hold different numbers of clock nets, or if none is
 # found.
@@ -33,8 +34,7 @@ foreach net [$block getNets] {
         }
         continue
     }
-    set shapes [wire_shapes $net]
-    set same [expr {$shapes eq [wire_shapes $other]}]
+    set same [expr {[wire_entries $net] eq [wire_entries $other]}]
     if {[$net getSigType] eq "CLOCK"} {
         incr clocks
         if {!$same} {

@@ -27,7 +27,7 @@ foreach n1 [$b1 getNets] {
     if {[$n1 isSpecial]} continue
     set n2 [$b2 findNet [$n1 getName]]
     if {$n2 eq "NULL"} continue
-    if {[wire_shapes $n1] ne [wire_shapes $n2]} {
+    if {[wire_entries $n1] ne [wire_entries $n2]} {
         incr differing
         if {$differing <= 3} { puts "differs: [$n1 getName]" }
     }
