@@ -1,12 +1,24 @@
 #!/bin/sh
 # ============================================================================
-# route.sh  The three sessions of an ECO route (eco/route.tcl), in order
+# route.sh  ECO route, plain or with the clock wires held
 # ============================================================================
-# Usage: OPENROAD="openroad -no_init -exit" SOURCE=<checkpoint> TARGET=<checkpoint> \
-#        BUILD_DIR=<ECO folder> sh eco/route.sh
+# Usage: ECO_ROUTE=plain|held OPENROAD="openroad -no_init -exit" SOURCE=<checkpoint>
+#        TARGET=<checkpoint> BUILD_DIR=<ECO folder> sh eco/route.sh
 set -e
 : "${OPENROAD:?OPENROAD must name the OpenROAD command}"
-for pass in split held splice; do
-    echo "route.sh: pass $pass of $SOURCE to $TARGET"
-    PASS=$pass $OPENROAD "$(dirname "$0")/route.tcl"
-done
+here=$(dirname "$0")
+case "${ECO_ROUTE:-plain}" in
+plain)
+    $OPENROAD "$here/route.tcl"
+    ;;
+held)
+    for pass in split held splice; do
+        echo "route.sh: pass $pass of $SOURCE to $TARGET"
+        PASS=$pass $OPENROAD "$here/route_held.tcl"
+    done
+    ;;
+*)
+    echo "ECO_ROUTE must be plain or held, not $ECO_ROUTE"
+    exit 1
+    ;;
+esac

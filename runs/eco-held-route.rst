@@ -59,36 +59,104 @@ were 2,006, 387, 392, 14, 14 and 0, in 35 minutes (mostly on 2 cores,
 then 8), with a peak of 28.7 GB. The splice of that result was not run
 in this trial, since the machine stopped during it.
 
-4. Into the ECO
----------------
+4. The held route as an option
+------------------------------
 
-Holding the clock nets became the ECO's route (``eco/route.tcl``, run in
-three sessions by ``eco/route.sh`` for both ECO routes): ``PASS=split``
-(global routes of the marked nets, DEF and guides), ``PASS=held`` (the
-scratch session with the clock nets held; a marked clock net, a clock net
-without a wire or a router marker stops it) and ``PASS=splice`` (every
-net that the scratch session left regular takes its wire from there, each
-copy compared shape by shape; every clock net keeps its own wire, compared
-with the held shapes that the router saw; antennas checked). The
-trial's step scripts were folded into it; the wire copy is
-``eco/wires.tcl``. ``scripts/compare_clock_wires.tcl`` (``make
-scale-clock-wires``, part of ``scale-checks``) compares every clock net of
-the ECO's final database with 1.0's.
+Holding the clock nets is now an option of the ECO's route,
+``ECO_ROUTE=held`` (``eco/route_held.tcl``, run in three sessions by
+``eco/route.sh``): ``PASS=split`` (global routes of the marked nets, DEF
+and guides), ``PASS=held`` (the scratch session with the clock nets held;
+a marked clock net, a clock net without a wire or a router marker stops
+it) and ``PASS=splice`` (every net that the scratch session left regular
+takes its wire from there, each copy compared entry by entry; every clock
+net keeps its own wire, compared with the held shapes that the router
+saw; antennas checked). The trial's step scripts were folded into it, and
+the wire copy is ``eco/wires.tcl``. The default, ``ECO_ROUTE=plain``, is
+``eco/route.tcl`` byte for byte as runs eco-scale and eco-scale-fresh used
+it. ``scripts/compare_clock_wires.tcl`` (``make scale-clock-wires``)
+compares every clock net of the ECO's final database with 1.0's, entry by
+entry. It is not part of ``make scale-checks``, since it fails after the
+plain route.
 
-Before the full run, the three passes ran on a small ASAP7 design routed
-by the stock flow, with 10 signal nets marked: 6 clock nets held, 0
-markers, 435 wires copied, 6 clock wires equal to their held shapes, in 27
-seconds. The checks were seen to fail there on planted faults:
+The three passes were first run on a small ASAP7 design routed by the
+stock flow, with 10 signal nets marked (6 clock nets held, 0 markers, 435
+wires copied). The checks were seen to fail there on planted faults:
 
 - a clock segment moved by 36 units in the DEF between the passes:
   ``held wire of clock net clknet_0_clk differs from its wire here``;
-- ``COPY_FAULT=1`` in the splice: ``copied wire of req_msg[0] differs
-  from its source``;
+- ``COPY_FAULT=point`` and ``COPY_FAULT=patch`` in the splice (every point
+  moved by one unit, every patch written empty): ``copied wire of
+  req_msg[0] differs from its source``;
 - ``compare_clock_wires.tcl`` against that design's global-route
   database, whose nets have no wires: 6 of 6 clock nets differ, FAIL
   (against its routed database: PASS).
 
-On the full design, ``compare_clock_wires.tcl`` also failed as it should
-on the final database of run eco-scale, made by the route before this
-change (with the script's trial version, whose comparison is the same):
-12 clock nets differ from 1.0's, among them the trunk ``clock_root``.
+On the full design, ``compare_clock_wires.tcl`` (in its trial version,
+which compared shapes only) failed as it should on the final database of
+run eco-scale: 12 clock nets differ from 1.0's, among them the trunk
+``clock_root``.
+
+5. Full runs of the held route
+------------------------------
+
+Two runs, named held-clock-1 and held-clock-2, ran in a fresh clone whose
+build folder was empty at the start. ``make signoff-scale`` at commit
+0a167f7 rebuilt the 1.0 database (its final DEF has the SHA-256 that
+begins with 5c179ad7a18604d2, that of release 1.0) and started the ECO.
+
+In held-clock-1 the first route held 321 clock nets (40,606 shapes) and
+ended clean. The router's markers per iteration were 2,112, 427, 356, 10,
+5, 5 and 0, and the stage took 1,635 s with the splice and extraction::
+
+    Wires copied from the scratch database: 80280
+    Clock nets keeping their wires, each equal to its held shapes: 321
+    Router markers: 0
+
+``compare_clock_wires.tcl`` on that database against 1.0's final one::
+
+    Clock nets: 321 in ECO, 321 in BASE; differing: 0
+    Signal nets present in both with other wires: 249
+    PASS
+
+The route after repair (114 marked nets) then started at 71,422 markers,
+63,694 of them minimum area on M2, and rose to 142,582, so the run was
+stopped. The DEF written for its scratch session showed why: every patch
+rectangle of the copied wires was empty (``RECT ( -52677 -20295 -52677
+-20295 )`` where 1.0 has ``RECT ( -23 -9 0 9 )``). The copy had read each
+patch through the wire's ``getShape``, which gives an empty box for a
+patch entry, and the comparison used the shape iterator, which leaves
+patches out, so neither saw the loss. The trials of sections 2 and 3 had
+the same two faults. The copy now reads a patch's offsets from the raw
+wire, the comparison covers every wire entry, and the held clock wires
+carry their 6,745 patches. On the small design, the patches computed from
+the decoder equalled all 507 that the DEF writer gives.
+
+In held-clock-2, at commit f4ce612 and on the same 1.0 database, the first
+route with the clock patches held did not converge. Its markers were
+2,797, 1,148 and 3,843, mostly end-of-line keep-out on M2, and then the
+router stopped with DRT-1231 on three scan pins next to held clock
+patches::
+
+    [ERROR DRT-1231] Pin u_bcjr_core.u_ctrl.ctx\[201\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin u_bcjr_core.u_ctrl.slot_params\[58\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin u_bcjr_core.u_fetch.op3\[12\]_reg/SI does not have access point
+    Nets cleared after DRT-1231: 0
+
+No net was cleared, because the message escapes the brackets of bus names
+and the pin lookup did not undo it. The lookup now does, and a retry with
+no net cleared stops the stage. The second try hit the same pins, and the
+stage failed after 52 minutes at 2,186 markers.
+
+6. Open
+-------
+
+The default ECO route is the plain one again, so ``make signoff-scale``
+builds the signed-off database of run eco-scale and the clock figures of
+release 1.1 remain 0.8 ps (insertion) and 0.6 ps (skew) off 1.0's. With
+its patches held as special wires, a clock net blocks pins and line ends
+that the router reaches when the patch is part of a regular wire. The
+clean route of held-clock-1 did not see the clock patches, so a spacing
+marker against them could stand in that result; no checker ran on the
+spliced database. A route that holds the clock wires as regular wires
+(for example, each clock wire kept and its net left out of the router's
+nets) has not been tried.

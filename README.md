@@ -83,12 +83,17 @@ DEF is byte for byte that of run eco-scale, so the figures below hold for both r
 
 Open in 1.1: the detailed router rerouted parts of 10 clock nets during the ECO routes, so the
 insertion and skew differ from 1.0's by up to 0.8 ps (runs/eco-scale.rst, section 6), where the
-unchanged tree should give 1.0's figures. A scratch route with every unchanged net held did not
-converge (166 markers after 61 iterations); holding only the clock nets is the next trial
-(runs/eco-held-route.rst, scripts in `eco/trial/`, not part of the ECO). The schedule checks and
-the proof behind the surviving mutants ran on the patched copy after run eco-scale (`make
-scale-schedule-checks` and `make scale-mutant-proof`, both now part of `make scale-checks`; the
-proof was added after commit b0827b0 and so was not part of run eco-scale-fresh).
+unchanged tree should give 1.0's figures. A route that holds the clock wires as special wires
+(`make scale ECO_ROUTE=held`, runs/eco-held-route.rst) routed the first ECO route clean with
+every clock wire equal to 1.0's, but its splice lost the signal wires' patches; with that fixed
+and the clock patches held too, the router did not converge and stopped on pins without access
+(runs held-clock-1 and held-clock-2). The default route is therefore still the plain one, whose
+script is byte for byte that of runs eco-scale and eco-scale-fresh; it was not rerun at the
+current commit. The schedule checks and the proofs behind the surviving mutants run on the
+patched copy in `make scale-checks` (`make scale-schedule-checks` and `make scale-mutant-proof`).
+The proof of survivor 17 was added after commit b0827b0 and so was not part of run
+eco-scale-fresh, and the proofs of survivors 8 and 92 (runs/mutant-survivors.rst, section 4) ran
+on the frozen RTL only, not yet on the patched copy.
 
 The targets of release 1.1, from run eco-scale, are listed below. Function figures are those of
 sign-off's run on the patched copy.
@@ -180,7 +185,9 @@ make scale                                                # release 1.1: patched
 make scale-checks                                         # its views, own scripts and rate-switch tests
 make scale-views-commit                                   # refresh views/1.1/ from the build
 make signoff-scale                                        # 1.0 rebuild and sign-off, then the ECO and sign-off of 1.1
-make scale-mutant-proof                                   # the proof behind survivor 17 on the patched copy
+make scale-mutant-proof                                   # the proofs behind the survivors on the patched copy
+make scale ECO_ROUTE=held                                 # the ECO with the clock wires held (trial, does not route clean yet)
+make scale-clock-wires                                    # every clock wire of the ECO database against 1.0's
 ```
 
 `make signoff-scale` runs in four steps so that no two detailed routes, and no sign-off run and a
@@ -201,7 +208,11 @@ beside the flow through placement with the floorplan check and `--early`, as two
 at commit 313f62f with `make mutant-checks` added, on 5 cores shared with other runs, against the
 20 aimed at. A third job runs the bench of release 1.1 on the patched copy with its two faults
 (`make scale-ci`). `.ci/run` on a fresh clone of commit 8b6933f with an empty HOME passed in 1,596 s
-(27 minutes) on 5 cores shared with the view and check runs of eco-scale.
+(27 minutes) on 5 cores shared with the view and check runs of eco-scale. CI of the landing
+after commit 0144ced took 2,135 s, above the 20 minutes aimed at. The layout job is the longest:
+global placement alone took 928 s in the fresh clone of runs held-clock-1 and -2, and the
+function job took 584 s on 7 cores at commit 0144ced. The proofs behind survivors 8 and 92, added
+since, make the function job about 7.5 minutes longer on two cores.
 
 ## Tools
 
@@ -227,7 +238,7 @@ platform folder; no kit file is kept in this repository.
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Runs table and the record of each run that decided something |
 | `views/` | Committed hand-off views: abstract, timing model of each mode and corner, SDC of each mode, pin order; those of release 1.1 in `views/1.1/` |
-| `eco/` | Release 1.1: the patch of the sources, the ECO steps and their make rules; `eco/trial/` holds trial scripts that are not part of the ECO (runs/eco-held-route.rst) |
+| `eco/` | Release 1.1: the patch of the sources, the ECO steps and their make rules; `eco/route_held.tcl` is the trial route with the clock wires held, and `eco/trial/` a check of its wire copy (runs/eco-held-route.rst) |
 
 ## Open items
 
@@ -241,8 +252,8 @@ platform folder; no kit file is kept in this repository.
   its repair passes read the parasitics first.
 - Release 1.1: its clock insertion and skew differ from 1.0's by up to 0.8 ps, because the
   detailed router rerouted parts of 10 clock nets during the ECO (runs/eco-scale.rst). Holding
-  every unchanged wire did not route clean (runs/eco-held-route.rst); holding the clock wires only
-  has not been tried to the end.
+  every unchanged wire did not route clean, and holding the clock wires with their patches did
+  not either; without the patches it routed clean but ignored them (runs/eco-held-route.rst).
 - Three mutants survive (two in all logic, one in control), and sign-off's check counts them.
   Mutant 17 is proven equivalent by Yosys. Mutant 92 is proven equivalent from reset by a
   k-induction proof of the operation words, and the hold order that keeps mutant 8 unread is
