@@ -92,8 +92,9 @@ script is byte for byte that of runs eco-scale and eco-scale-fresh; it was not r
 current commit. The schedule checks and the proofs behind the surviving mutants run on the
 patched copy in `make scale-checks` (`make scale-schedule-checks` and `make scale-mutant-proof`).
 The proof of survivor 17 was added after commit b0827b0 and so was not part of run
-eco-scale-fresh, and the proofs of survivors 8 and 92 (runs/mutant-survivors.rst, section 4) ran
-on the frozen RTL only, not yet on the patched copy.
+eco-scale-fresh. `make scale-mutant-proof` with the proofs of survivors 8 and 92
+(runs/mutant-survivors.rst, section 4) passed on the patched copy of commit f4ce612, each planted
+fault failing as on the frozen RTL.
 
 The targets of release 1.1, from run eco-scale, are listed below. Function figures are those of
 sign-off's run on the patched copy.
