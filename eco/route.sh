@@ -1,8 +1,8 @@
 #!/bin/sh
 # ============================================================================
-# route.sh  ECO route, plain or with the clock wires held
+# route.sh  ECO route: plain, with the clock wires fixed, or held
 # ============================================================================
-# Usage: ECO_ROUTE=plain|held OPENROAD="openroad -no_init -exit" SOURCE=<checkpoint>
+# Usage: ECO_ROUTE=plain|fixed|held OPENROAD="openroad -no_init -exit" SOURCE=<checkpoint>
 #        TARGET=<checkpoint> BUILD_DIR=<ECO folder> sh eco/route.sh
 set -e
 : "${OPENROAD:?OPENROAD must name the OpenROAD command}"
@@ -11,6 +11,9 @@ case "${ECO_ROUTE:-plain}" in
 plain)
     $OPENROAD "$here/route.tcl"
     ;;
+fixed)
+    CLOCK_WIRES=fixed $OPENROAD "$here/route.tcl"
+    ;;
 held)
     for pass in split held splice; do
         echo "route.sh: pass $pass of $SOURCE to $TARGET"
@@ -18,7 +21,7 @@ held)
     done
     ;;
 *)
-    echo "ECO_ROUTE must be plain or held, not $ECO_ROUTE"
+    echo "ECO_ROUTE must be plain, fixed or held, not $ECO_ROUTE"
     exit 1
     ;;
 esac

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../flow/session.tcl
+source [file dirname [info script]]/wires.tcl
 
 # SOURCE and TARGET name the checkpoints in the ECO folder
 set source $::env(SOURCE)
@@ -23,6 +24,42 @@ foreach net [$block getNets] {
 puts "Nets marked in $source: [llength $marked]"
 if {![llength $marked]} {
     error "no net of $source is marked for rerouting"
+}
+
+# ============================================================================
+# Clock wires fixed
+# ============================================================================
+
+# With CLOCK_WIRES=fixed (ECO_ROUTE=fixed) every clock net's wire is made
+# FIXED before the routes: the detailed router reads such a net as fixed and
+# never rips it up, while its patches stay patches of a regular wire. After
+# the routes each clock wire is made ROUTED again and must equal, entry by
+# entry, the wire it had before. CLOCK_FAULT=unfixed leaves the clock wires
+# ROUTED, so that the comparison is seen to fail where the router moves one.
+set fix_clocks [expr {[info exists ::env(CLOCK_WIRES)] && $::env(CLOCK_WIRES) eq "fixed"}]
+set fixed_clocks {}
+if {$fix_clocks} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+        if {[odb::dbBoolProperty_find $net eco_changed] ne "NULL"} {
+            error "clock net [$net getName] is marked for rerouting; the ECO changes no clock net"
+        }
+        if {[$net getWire] eq "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+                error "clock net [$net getName] has no wire to fix"
+            }
+            continue
+        }
+        set clock_entries([$net getName]) [wire_entries $net]
+        if {!([info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "unfixed")} {
+            wire_retype $net FIXED
+        }
+        lappend fixed_clocks $net
+    }
+    puts "Clock nets fixed: [llength $fixed_clocks]"
+    if {![llength $fixed_clocks]} {
+        error "no clock net fixed"
+    }
 }
 
 # ============================================================================
@@ -88,6 +125,9 @@ if {$failed} {
     foreach {line pin} [regexp -all -inline -line {DRT-1231.*?([^ ]+/[^ ]+)\s*\.?$} "$log\n$message"] {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[lsearch -exact $fixed_clocks [$iterm getNet]] >= 0} {
+            error "pin $pin of fixed clock net [[$iterm getNet] getName] has no access point"
+        }
         set wire [[$iterm getNet] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -104,6 +144,21 @@ if {[check_antennas]} {
     detailed_route -output_drc $drc_report -verbose 1
     if {[check_antennas]} {
         error "antenna violations remain after repair"
+    }
+}
+
+# Clock wires ROUTED again, each equal to its wire before the routes
+set moved {}
+foreach net $fixed_clocks {
+    wire_retype $net ROUTED
+    if {[wire_entries $net] ne $clock_entries([$net getName])} {
+        lappend moved [$net getName]
+    }
+}
+if {$fix_clocks} {
+    puts "Clock nets with their wires unchanged: [expr {[llength $fixed_clocks] - [llength $moved]}] of [llength $fixed_clocks]"
+    if {[llength $moved]} {
+        error "[llength $moved] clock wires changed by the route, first [lrange $moved 0 9]"
     }
 }
 
@@ -155,5 +210,9 @@ if {![file exists $build_dir/$target.spef]} {
 }
 
 set handle [open $build_dir/$target.json w]
-puts $handle [format {{"nets_rerouted": %d, "router_markers": %d}} [llength $marked] $markers]
+if {$fix_clocks} {
+    puts $handle [format {{"nets_rerouted": %d, "clock_nets_fixed": %d, "router_markers": %d}} [llength $marked] [llength $fixed_clocks] $markers]
+} else {
+    puts $handle [format {{"nets_rerouted": %d, "router_markers": %d}} [llength $marked] $markers]
+}
 close $handle

@@ -37,10 +37,13 @@ SCALE_COMMON := $(FLOW_COMMON) $(CONSTRAINTS)
 scale-cone: finish
 $(eval $(call stage,scale-cone,scale-synth,eco/cone.tcl $(FLOW_COMMON) $(BUILD_DIR)/finish.stamp,cone,$(SCALE_DIR)/2_cone.odb,$(SCALE_RUN) $(OPENROAD) eco/cone.tcl))
 $(eval $(call stage,scale-place,scale-cone,eco/place.tcl $(SCALE_COMMON),place,$(SCALE_DIR)/3_place.odb,$(SCALE_RUN) $(OPENROAD) eco/place.tcl))
-# ECO_ROUTE=plain reroutes the marked nets in the database, which moves
-# parts of clock nets; ECO_ROUTE=held (trial, runs/eco-held-route.rst)
-# routes them around the held clock wires in a scratch session
-ECO_ROUTE   ?= plain
+# ECO_ROUTE=fixed (default) reroutes the marked nets in the database with
+# every clock wire made FIXED, so the detailed router leaves the clock tree's
+# wires as 1.0 has them; ECO_ROUTE=plain (runs eco-scale, eco-scale-fresh)
+# lets it move parts of clock nets; ECO_ROUTE=held (trial,
+# runs/eco-held-route.rst) routes around the clock wires held as special
+# wires in a scratch session
+ECO_ROUTE   ?= fixed
 SCALE_ROUTE := eco/route.sh eco/route.tcl eco/route_held.tcl eco/wires.tcl $(SCALE_COMMON)
 $(eval $(call stage,scale-route,scale-place,$(SCALE_ROUTE),3_place 4_route $(ECO_ROUTE),$(SCALE_DIR)/4_route.odb,SOURCE=3_place TARGET=4_route ECO_ROUTE=$(ECO_ROUTE) $(SCALE_RUN) OPENROAD="$(OPENROAD)" sh eco/route.sh))
 
@@ -122,8 +125,9 @@ scale-compare-models: scale-views
 
 # Floorplan, clock targets, cell mix and scan shift on the ECO database,
 # the views read back and compared, the rate-switch simulation of the
-# patched RTL, and the schedule checks and proof behind the surviving mutants
-scale-checks: scale scale-check-views scale-compare-models scale-system-tests scale-schedule-checks scale-mutant-proof
+# patched RTL, the schedule checks and proof behind the surviving mutants,
+# and every clock wire compared with 1.0's
+scale-checks: scale scale-check-views scale-compare-models scale-system-tests scale-schedule-checks scale-mutant-proof scale-clock-wires
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD_DIR)/2_floorplan.odb $(SCALE_DIR)/final.odb
 	CLOCK_DB=$(SCALE_DIR)/final.odb $(OPENROAD) scripts/clock_targets.tcl
 	$(OPENROAD) -python scripts/cell_mix.py $(SCALE_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb $(SCALE_DIR)/final.odb
@@ -152,8 +156,8 @@ signoff-scale:
 .PHONY: scale-clock-wires
 
 # Every clock net of the ECO's final database has the wires of 1.0's. It
-# fails after the plain route, which moves parts of clock nets, and so is
-# not part of scale-checks.
+# fails after the plain route (ECO_ROUTE=plain), which moves parts of clock
+# nets.
 scale-clock-wires: scale-finish
 	ECO=$(SCALE_DIR)/final.odb BASE=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/compare_clock_wires.tcl 2>&1 | tee $(LOG_DIR)/scale-clock-wires.log | grep -E '^(Clock|Signal|PASS|FAIL)'; \
 		grep -qx PASS $(LOG_DIR)/scale-clock-wires.log

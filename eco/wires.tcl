@@ -240,3 +240,148 @@ proc wire_shapes {net} {
     odb::delete_dbWirePathItr $itr
     return [lsort $out]
 }
+
+# The entries of a wire as a list of operations on objects of its own
+# database, for encoding it again into the same database
+proc wire_ops {wire} {
+    set dec [odb::new_dbWireDecoder]
+    $dec begin $wire
+    set ops {}
+    while 1 {
+        set op [$dec next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        switch -- $op \
+            $odb::dbWireDecoder_PATH {
+                set layer [$dec getLayer]
+                set type [$dec getWireType]
+                set rule NULL
+                if {[$dec peek] == $odb::dbWireDecoder_RULE} {
+                    $dec next
+                    set rule [$dec getRule]
+                }
+                lappend ops [list PATH $layer $type $rule]
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                set value [$dec getJunctionValue]
+                set type [$dec getWireType]
+                set rule NULL
+                if {[$dec peek] == $odb::dbWireDecoder_RULE} {
+                    $dec next
+                    set rule [$dec getRule]
+                }
+                lappend ops [list JUNCTION $value $type $rule]
+            } \
+            $odb::dbWireDecoder_SHORT {
+                lappend ops [list SHORT [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]]
+            } \
+            $odb::dbWireDecoder_VWIRE {
+                lappend ops [list VWIRE [$dec getJunctionValue] [$dec getLayer] [$dec getWireType]]
+            } \
+            $odb::dbWireDecoder_POINT {
+                lappend ops [list POINT [$dec getJunctionId] {*}[$dec getPoint]]
+            } \
+            $odb::dbWireDecoder_POINT_EXT {
+                lappend ops [list POINT_EXT [$dec getJunctionId] {*}[$dec getPoint_ext]]
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                lappend ops [list TECH_VIA [$dec getJunctionId] [$dec getTechVia]]
+            } \
+            $odb::dbWireDecoder_VIA {
+                lappend ops [list VIA [$dec getJunctionId] [$dec getVia]]
+            } \
+            $odb::dbWireDecoder_RECT {
+                lappend ops [list RECT {*}[patch_offsets $wire [$dec getJunctionId]]]
+            } \
+            $odb::dbWireDecoder_ITERM {
+                lappend ops [list ITERM [$dec getITerm]]
+            } \
+            $odb::dbWireDecoder_BTERM {
+                lappend ops [list BTERM [$dec getBTerm]]
+            } \
+            $odb::dbWireDecoder_RULE {
+            } \
+            default { error "unknown wire opcode $op" }
+    }
+    odb::delete_dbWireDecoder $dec
+    return $ops
+}
+
+# Encode a net's wire anew from its operations, every path of the given
+# wire type (ROUTED, FIXED) or, with type "", of its own
+proc wire_encode {net ops type} {
+    set old [$net getWire]
+    if {$old ne "NULL"} { odb::dbWire_destroy $old }
+    set wire [odb::dbWire_create $net]
+    set enc [odb::new_dbWireEncoder]
+    $enc begin $wire
+    array set ids {}
+    foreach entry $ops {
+        set args [lassign $entry op]
+        switch -- $op {
+            PATH {
+                lassign $args layer own rule
+                set t [expr {$type eq "" ? $own : $type}]
+                if {$rule ne "NULL"} {
+                    $enc newPath $layer $t $rule
+                } else {
+                    $enc newPath $layer $t
+                }
+            }
+            JUNCTION {
+                lassign $args value own rule
+                set t [expr {$type eq "" ? $own : $type}]
+                if {$rule ne "NULL"} {
+                    $enc newPath $ids($value) $t $rule
+                } else {
+                    $enc newPath $ids($value) $t
+                }
+            }
+            SHORT {
+                lassign $args value layer own
+                $enc newPathShort $ids($value) $layer [expr {$type eq "" ? $own : $type}]
+            }
+            VWIRE {
+                lassign $args value layer own
+                $enc newPathVirtualWire $ids($value) $layer [expr {$type eq "" ? $own : $type}]
+            }
+            POINT {
+                lassign $args id x y
+                set ids($id) [$enc addPoint $x $y]
+            }
+            POINT_EXT {
+                lassign $args id x y ext
+                set ids($id) [$enc addPoint $x $y $ext]
+            }
+            TECH_VIA {
+                lassign $args id via
+                set ids($id) [$enc addTechVia $via]
+            }
+            VIA {
+                lassign $args id via
+                set ids($id) [$enc addVia $via]
+            }
+            RECT {
+                $enc addRect {*}$args
+            }
+            ITERM {
+                $enc addITerm [lindex $args 0]
+            }
+            BTERM {
+                $enc addBTerm [lindex $args 0]
+            }
+        }
+    }
+    $enc end
+    odb::delete_dbWireEncoder $enc
+}
+
+# Give every path of a net's wire the wire type ROUTED or FIXED. The
+# detailed router reads a net whose wire is FIXED as fixed and never rips
+# it up.
+proc wire_retype {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set ops [wire_ops $wire]
+    wire_encode $net $ops $type
+    return [llength $ops]
+}
