@@ -331,9 +331,9 @@ View                       Change in 1.1
 ``flint_det.pins.csv``     None (byte for byte that of 1.0)
 ``flint_det.gds``          New, from the ECO database
 ``flint_det.v``, ``.spef`` New, from the ECO database
-``flint_det_MODE.sdc``     Port budgets referred to ``u_fde_apply.weight_word[40]_reg/CLK``,
-                           the register that sign-off picks on the extracted wires, in place of
-                           ``u_bcjr_core.u_apr_rx.beat[0]_reg/CLK``
+``flint_det_MODE.sdc``     Port budgets referred to ``u_bcjr_core.u_ctrl.ctx[214]_reg/CLK``,
+                           the register nearest the mean clock arrival on the extracted wires of
+                           the ECO database, in place of ``u_bcjr_core.u_apr_rx.beat[0]_reg/CLK``
 ``flint_det_MODE_CORNER``  New, written from the ECO database in the same way as 1.0's
 ``.lib``
 =========================  ===================================================================
@@ -344,9 +344,10 @@ the constraints. The 1.0 views were written the other way round, so the budgets 
 a register that sign-off does not take, whose arrival at FF on the 1.0 database is 7.5 ps later
 than that of sign-off's register (runs/route-seventh.rst).
 
-Hold at FF inside the slice and at its inputs is at least +9.4 ps in every mode of 1.1, against
+Hold at FF inside the slice and at its inputs is at least +9.8 ps in every mode of 1.1, against
 +3.8 ps on ``scan_in[9]`` in 1.0. The scan inputs therefore keep the 8 ps margin of section 1
 like every other path, and the top no longer needs to hold their early arrival to the budget
-exactly. The insertion delay of 1.1 is 325.4 ps from ``clk_wide`` and 323.4 ps from
-``clk_narrow``, 0.8 ps later than in 1.0, because the ECO's routing moved some clock wires. A top
-balanced to the 1.0 arrivals keeps its margins to within that amount.
+exactly. The clock tree of 1.1 is that of 1.0 to the last wire and patch, but the ECO's new nets
+run beside its trunk: the insertion delay of 1.1 is 324.9 ps from ``clk_wide`` and 322.9 ps from
+``clk_narrow``, every arrival 0.3 ps later than in 1.0, and the skew is 1.0's (53.4 ps). A top
+balanced to the 1.0 arrivals keeps its margins to within 0.3 ps.

@@ -160,3 +160,14 @@ marker against them could stand in that result; no checker ran on the
 spliced database. A route that holds the clock wires as regular wires
 (for example, each clock wire kept and its net left out of the router's
 nets) has not been tried.
+
+7. Replaced by the fixed route
+------------------------------
+
+The route that replaced this trial makes every clock wire FIXED in the
+ECO database itself instead of holding it in a scratch session, so the
+router keeps the clock patches as patches of regular wires
+(``ECO_ROUTE=fixed``, now the default; runs/eco-scale-fixed.rst). On the
+full design both ECO routes ended with 0 markers and all 321 clock wires
+unchanged. ``ECO_ROUTE=held`` is kept as it stood at the end of run
+held-clock-2 and was not run again.

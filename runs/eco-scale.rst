@@ -199,7 +199,9 @@ extracted clock arrival at the latest leaf
 by comparing the wires of every clock net in both final databases. Both
 clock targets are still met with 24.6 ps and 26 ps to spare. Holding the
 clock wires during the ECO routes (as special nets, routed around) was not
-tried in this run.
+tried in this run. The route of run eco-scale-fixed keeps every clock wire
+of 1.0 (runs/eco-scale-fixed.rst); there the skew is 1.0's and the
+insertion 0.3 ps above it, from the coupling of the new nets to the trunk.
 
 7. Not run and open
 -------------------

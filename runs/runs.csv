@@ -78,3 +78,9 @@ eco-scale-fresh,2026-12-24,b0827b0,scale final narrow SS/FF,363.0,0.0,9.5,0,0,79
 eco-scale-fresh,2026-12-24,b0827b0,scale final shift SS/FF,1018.8,0.0,9.5,0,0,79686,10344.6
 held-clock-1,2026-12-24,0a167f7,scale-reroute stopped (held route),,,,,142582,,
 held-clock-2,2026-12-24,f4ce612,scale-route failed DRT-1231 (held route),,,,,2186,,
+fixed-clock-1,2026-12-24,34c89c0,scale final wide SS/FF,27.3,0.0,10.1,0,0,79685,10344.5
+fixed-clock-1,2026-12-24,34c89c0,scale final narrow SS/FF,363.0,0.0,10.1,0,0,79685,10344.5
+fixed-clock-1,2026-12-24,34c89c0,scale final shift SS/FF,1018.8,0.0,10.1,0,0,79685,10344.5
+eco-scale-fixed,2026-12-24,726ee76,scale final wide SS/FF,27.3,0.0,10.1,0,0,79685,10344.5
+eco-scale-fixed,2026-12-24,726ee76,scale final narrow SS/FF,363.0,0.0,10.1,0,0,79685,10344.5
+eco-scale-fixed,2026-12-24,726ee76,scale final shift SS/FF,1018.8,0.0,10.1,0,0,79685,10344.5

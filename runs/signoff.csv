@@ -14,16 +14,16 @@ flint_det,synth_cells,79970
 flint_det,timed_endpoints,45207
 flint_det,wire_length_um,500756
 flint_det_scale,bench_cycles_per_block,2088
-flint_det_scale,cell_area_um2,10344.6
+flint_det_scale,cell_area_um2,10344.5
 flint_det_scale,core_area_um2,31025.5
 flint_det_scale,die_area_um2,32599
 flint_det_scale,excepted_endpoints,142
 flint_det_scale,exceptions,18
-flint_det_scale,hold_slack_ns,0.009399
+flint_det_scale,hold_slack_ns,0.009847
 flint_det_scale,max_delays_ns,3.25
 flint_det_scale,period_ns,1.25
-flint_det_scale,power_mw,84.3947
-flint_det_scale,setup_slack_ns,0.026928
+flint_det_scale,power_mw,84.394
+flint_det_scale,setup_slack_ns,0.027293
 flint_det_scale,synth_cells,80806
 flint_det_scale,timed_endpoints,45207
-flint_det_scale,wire_length_um,505162
+flint_det_scale,wire_length_um,505154
