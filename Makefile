@@ -97,8 +97,6 @@ clean:
 
 include flow/backend.mk
 include flow/views.mk
-include eco/scale.mk
-include eco/function.mk
 
 # ============================================================================
 # Tests and sign-off
@@ -131,10 +129,9 @@ scan-tests: detail_place
 
 # CI: lock, design, bench and mutants with the own simulations, beside the
 # flow through placement with its floorplan check, the scan shift and the
-# early sign-off run on the placed database, and the bench of release 1.1 on
-# its patched copy. The three run as three jobs.
+# early sign-off run on the placed database. The two run as two jobs.
 ci:
-	$(MAKE) -j3 ci-function ci-layout scale-ci
+	$(MAKE) -j2 ci-function ci-layout
 
 ci-function: model-tests clock-tests system-tests mutant-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -407,10 +407,14 @@ def llr(r, params, alpha, tails, beta, apr=None, states=8):
     return cost, l0, l1
 
 
+def scale_extrinsic(value):
+    return sat8((3 * np.asarray(value, dtype=np.int64)) >> 2)
+
+
 def extrinsic(l0, l1, apr=None):
     if apr is None:
-        return sat8(l0), sat8(l1)
-    return sat8(l0 - np.asarray(apr[0])), sat8(l1 - np.asarray(apr[1]))
+        return scale_extrinsic(l0), scale_extrinsic(l1)
+    return scale_extrinsic(l0 - np.asarray(apr[0])), scale_extrinsic(l1 - np.asarray(apr[1]))
 
 
 @dataclass

@@ -133,6 +133,10 @@ def reference_pass(r, taps, noise_var, states, apr):
     return np.array(alpha), np.array(tails), np.array(beta), np.array(l0), np.array(l1)
 
 
+def reference_extrinsic(value):
+    return min(127, max(-128, (3 * int(value)) // 4))
+
+
 # ============================================================================
 # Formats
 # ============================================================================
@@ -471,10 +475,64 @@ def test_recursions_match_scalar_reference():
         assert np.array_equal(result.beta, beta)
         assert np.array_equal(result.l0, l0)
         assert np.array_equal(result.l1, l1)
-        if second:
-            assert np.array_equal(result.e0, fm.sat8(l0 - apr[0]))
-        else:
-            assert np.array_equal(result.e1, fm.sat8(l1))
+        difference0 = l0 - apr[0] if second else l0
+        difference1 = l1 - apr[1] if second else l1
+        assert list(result.e0) == [reference_extrinsic(value) for value in difference0]
+        assert list(result.e1) == [reference_extrinsic(value) for value in difference1]
+
+
+# ============================================================================
+# Extrinsic scaling
+# ============================================================================
+
+# (L, E) pairs of the first pass, worked by hand
+FLOOR_PAIRS = [(0, 0), (1, 0), (2, 1), (3, 2), (4, 3), (5, 3),
+               (-1, -1), (-2, -2), (-3, -3), (-4, -3), (-5, -4), (-7, -6)]
+SATURATION_PAIRS = [(169, 126), (170, 127), (171, 127), (2175, 127),
+                    (-169, -127), (-170, -128), (-171, -128), (-2174, -128)]
+
+# (L, La, E) triples of the second pass, worked by hand
+SECOND_PASS_TRIPLES = [(40, 8, 24), (-40, 8, -36), (5, 6, -1), (6, 5, 0), (-1, -1, 0), (0, 1, -1),
+                       (100, -128, 127), (43, -127, 127), (-100, 127, -128), (-44, 126, -128),
+                       (-44, 127, -128), (2047, -128, 127), (-2047, 127, -128)]
+
+
+def test_extrinsic_floor_of_negative_values():
+    values = np.array([pair[0] for pair in FLOOR_PAIRS])
+    expected = [pair[1] for pair in FLOOR_PAIRS]
+    e0, e1 = fm.extrinsic(values, values[::-1])
+    assert list(e0) == expected
+    assert list(e1) == expected[::-1]
+
+
+def test_extrinsic_saturates_at_both_ends():
+    values = np.array([pair[0] for pair in SATURATION_PAIRS])
+    expected = [pair[1] for pair in SATURATION_PAIRS]
+    e0, e1 = fm.extrinsic(values, -values)
+    assert list(e0) == expected
+    assert list(e1) == [-127, -128, -128, -128, 126, 127, 127, 127]
+
+
+def test_extrinsic_second_pass_scales_difference():
+    llr = np.array([triple[0] for triple in SECOND_PASS_TRIPLES])
+    apriori = np.array([triple[1] for triple in SECOND_PASS_TRIPLES])
+    expected = [triple[2] for triple in SECOND_PASS_TRIPLES]
+    e0, e1 = fm.extrinsic(llr, -llr, (apriori, -apriori))
+    assert list(e0) == expected
+    assert list(e1) == [reference_extrinsic(prior - value) for value, prior, _ in SECOND_PASS_TRIPLES]
+    zero = np.zeros(llr.size, dtype=np.int64)
+    first0, first1 = fm.extrinsic(llr, -llr)
+    second0, second1 = fm.extrinsic(llr, -llr, (zero, zero))
+    assert np.array_equal(first0, second0) and np.array_equal(first1, second1)
+
+
+def test_extrinsic_over_whole_range():
+    # Every L - La that the LLR unit can form: 11-bit pair minima less 8-bit a priori
+    values = np.arange(-2047 - 127, 2047 + 128 + 1)
+    e0, _ = fm.extrinsic(values, values)
+    assert list(e0) == [reference_extrinsic(value) for value in values]
+    assert np.count_nonzero(e0 == 127) == 2175 - 170 + 1
+    assert np.count_nonzero(e0 == -128) == 2174 - 170 + 1
 
 
 def test_metric_ranges():

@@ -167,16 +167,27 @@ module bcjr_llr
   end
 
   // ==========================================================================
-  // Stage three: LLR less a priori, saturated
+  // Stage three: LLR less a priori, scaled by three quarters, saturated
   // ==========================================================================
 
+  logic signed [12:0] extrinsic_difference0;
+  logic signed [12:0] extrinsic_difference1;
+  logic signed [13:0] extrinsic_triple0;
+  logic signed [13:0] extrinsic_triple1;
   logic signed [12:0] extrinsic_wide0;
   logic signed [12:0] extrinsic_wide1;
   logic        [7:0]  extrinsic_sat0;
   logic        [7:0]  extrinsic_sat1;
 
-  assign extrinsic_wide0 = 13'(pair2_q[0]) - 13'(pair2_q[1]) - 13'($signed(apriori2[7:0]));
-  assign extrinsic_wide1 = 13'(pair2_q[2]) - 13'(pair2_q[3]) - 13'($signed(apriori2[15:8]));
+  assign extrinsic_difference0 = 13'(pair2_q[0]) - 13'(pair2_q[1]) - 13'($signed(apriori2[7:0]));
+  assign extrinsic_difference1 = 13'(pair2_q[2]) - 13'(pair2_q[3]) - 13'($signed(apriori2[15:8]));
+
+  assign extrinsic_triple0 = {extrinsic_difference0[12], extrinsic_difference0} + {extrinsic_difference0, 1'b0};
+  assign extrinsic_triple1 = {extrinsic_difference1[12], extrinsic_difference1} + {extrinsic_difference1, 1'b0};
+
+  // Arithmetic shift, so negative values round toward minus infinity
+  assign extrinsic_wide0 = 13'(extrinsic_triple0 >>> 2);
+  assign extrinsic_wide1 = 13'(extrinsic_triple1 >>> 2);
 
   assign extrinsic_sat0 = (extrinsic_wide0 > 13'sd127) ? 8'd127 : ((extrinsic_wide0 < -13'sd128) ? 8'h80 : extrinsic_wide0[7:0]);
   assign extrinsic_sat1 = (extrinsic_wide1 > 13'sd127) ? 8'd127 : ((extrinsic_wide1 < -13'sd128) ? 8'h80 : extrinsic_wide1[7:0]);
