@@ -28,7 +28,6 @@
     "rtl/glitch_free_mux.sv",
     "rtl/load_flop.sv",
     "rtl/min_tree.sv",
-    "rtl/port_flop.sv",
     "rtl/recip_divider.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_store.sv",
