@@ -82,9 +82,10 @@ switch $mode {
         set_case_analysis 0 $scan_gate
     }
     shift {
-        # test_mode 1 selects clk_scan and scan_en 1 shifts the chains
+        # test_mode 1 selects clk_scan. scan_en is left free, since it turns
+        # between shift and capture, so it is timed as a scan port together
+        # with the shift and capture paths.
         set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 1 [get_ports scan_en]
         # rate_sel 0 parks the rate mux on clk_wide while shifting
         set_case_analysis 0 [get_ports rate_sel]
         # The closed gates hold their outputs low, so clk_narrow stops ahead
