@@ -52,7 +52,9 @@ clock-to-output fitted at the 5 fF port load. ``rst_n`` has recovery arcs withou
 
 The models have no arc on the following ports:
 
-- ``rate_sel``, ``test_mode`` and ``scan_en``, which each mode holds constant.
+- ``rate_sel`` and ``test_mode``, which each mode holds constant.
+- ``scan_en`` in the ``wide`` and ``narrow`` models, which hold it at 0. The ``shift`` models
+  carry its setup and hold arcs on ``clk_scan``.
 - ``xf_time_data[6:0]`` and ``xf_time_data[30:24]``, which reach no register, because rounding a
   time sample to 16 bits uses only bit 7 of the dropped bits.
 
@@ -187,7 +189,8 @@ Pin             Source and requirement
                 rate clocks running during a change
 ``test_mode``   Asynchronous, changed only as section 9.4 of the specification allows
 ``rst_n``       Shared with the transform engine and the decoder (section 5)
-``scan_en``     Timed as a scan port, 40% of the active clock outside the slice
+``scan_en``     Timed as a scan port in ``shift``, 40% of the ``clk_scan`` period outside the
+                slice, and held at 0 in ``wide`` and ``narrow``
 ==============  ===================================================================================
 
 The clocks enter at the middle of the south edge, where the rate mux, the test mux and their

@@ -471,11 +471,13 @@ Mode        ``rate_sel``  ``test_mode``  ``scan_en``  ``clk_core``
 ==========  ============  =============  ===========  ================================
 wide        0             0              0            ``clk_wide``
 narrow      1             0              0            ``clk_narrow``
-shift       Any           1              1            ``clk_scan``
+shift       Any           1              Any          ``clk_scan``
 ==========  ============  =============  ===========  ================================
 
 ``rate_sel`` and ``test_mode`` are asynchronous and synchronized inside the slice. ``scan_en`` is a
-scan port timed at 40% of the active clock. Both functional clocks keep running in shift. A change
+scan port timed at 40% of the active clock. It is 1 to shift and 0 to capture, so the shift mode
+times it at 40% of the ``clk_scan`` period, and the functional modes hold it at 0. Both functional
+clocks keep running in shift. A change
 of ``rate_sel`` during shift is held and made, with the quiet sequence, once ``scan_en`` is low.
 ``test_mode`` changes only while ``rst_n`` is low or while every port is idle, and ``rst_n`` stays
 high during shift, since ``clk_core`` stops in reset.

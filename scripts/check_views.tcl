@@ -129,6 +129,10 @@ close $handle
 foreach model $models {
     regexp {_(wide|narrow|shift)_} $model -> mode
     set source_clock [dict get $source_clocks $mode]
+
+    # scan_en turns between shift and capture, so the shift models time it;
+    # the functional modes hold it low
+    set model_inputs [expr {$mode eq "shift" ? [concat $inputs scan_en] : $inputs}]
     set library [file rootname [file tail $model]]
     read_liberty $views_dir/$model.lib
     set cell [get_lib_cells -quiet $library/$design]
@@ -149,12 +153,12 @@ foreach model $models {
     dict for {pin groups} $arcs {
         dict for {group count} $groups {
             lassign $group related type
-            if {$type in {setup_rising hold_rising rising_edge} && ($pin in $inputs || $pin in $outputs)
+            if {$type in {setup_rising hold_rising rising_edge} && ($pin in $model_inputs || $pin in $outputs)
                     && $related ne $source_clock} {
                 lappend elsewhere "$pin on $related"
             }
         }
-        if {$pin in $inputs && [dict exists $groups [list $source_clock setup_rising]]
+        if {$pin in $model_inputs && [dict exists $groups [list $source_clock setup_rising]]
                 && [dict exists $groups [list $source_clock hold_rising]]} {
             incr timed_inputs
         }
@@ -162,8 +166,8 @@ foreach model $models {
             incr timed_outputs
         }
     }
-    check "  arcs on $source_clock" [expr {[llength $elsewhere] == 0 && $timed_inputs == [llength $inputs] && $timed_outputs == [llength $outputs]}] \
-        "setup and hold on $timed_inputs of [llength $inputs] inputs, clock-to-output on $timed_outputs of [llength $outputs] outputs, [llength $elsewhere] on another clock[expr {[llength $elsewhere] ? ": [lrange $elsewhere 0 2]" : ""}]"
+    check "  arcs on $source_clock" [expr {[llength $elsewhere] == 0 && $timed_inputs == [llength $model_inputs] && $timed_outputs == [llength $outputs]}] \
+        "setup and hold on $timed_inputs of [llength $model_inputs] inputs, clock-to-output on $timed_outputs of [llength $outputs] outputs, [llength $elsewhere] on another clock[expr {[llength $elsewhere] ? ": [lrange $elsewhere 0 2]" : ""}]"
 
     # The source clock's pin carries both muxes and the tree. The other
     # clock pins end at the muxes and their synchronizers, well short of it.

@@ -193,7 +193,7 @@ set_propagated_clock [get_clocks $source_clock]
 set pin_values [dict get {
     wide   {rate_sel 0 test_mode 0 scan_en 0}
     narrow {rate_sel 1 test_mode 0 scan_en 0}
-    shift  {rate_sel 0 test_mode 1 scan_en 1}
+    shift  {rate_sel 0 test_mode 1}
 } $mode]
 dict for {port value} $pin_values {
     set_case_analysis $value [get_ports $port]
