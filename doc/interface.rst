@@ -143,7 +143,8 @@ slot's previous rail was Q1 of a two-pass block.
 ==================
 
 The decoder returns the a priori values of each requested rail in the order in which the requests
-were completed (the last beat of each requested rail), as 256 beats in natural step order.
+were completed (the last beat of each requested rail), as 256 beats in natural step order. The
+time within which it must answer is given in the Flint-DET Slice Specification, section 5.3.
 
 ======== ===========================================================
 Bits     Field

@@ -300,6 +300,14 @@ of each slot fall in every 2,200 cycles, so ::
 
     2 x 1,024 + 4 x 38 = 2,200 cycles per block.
 
+The rate also needs the decoder to answer in time. A rail's second pass follows the other rail's
+pass of the same slot (I1, Q1, I2, Q2), so it can start one rail-pass and three turnarounds after
+the rail's last step. The decoder must answer each requested rail on its own, without waiting for
+later extrinsic beats, and return the rail's last a priori beat within 1,024 cycles of the rail's
+last extrinsic beat. The three turnarounds cover the slice's own latency, from the last step to the
+last extrinsic beat and from the last a priori beat to the first step, so an answer within that
+bound holds no second pass unless a full extrinsic FIFO has already stalled the slots.
+
 5.4 In-place store sharing
 --------------------------
 
