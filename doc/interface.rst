@@ -156,9 +156,10 @@ Bits     Field
 [32]     Last beat of the rail
 ======== ===========================================================
 
-The rail is complete at its beat with the last bit set, whatever the count. A beat after the 256th
-of a rail without a last bit is discarded, and so is a beat that arrives with no requested rail
-outstanding. Every discarded beat still returns its credit.
+The rail is complete at its beat with the last bit set, whatever the count. The a priori values of
+the steps that a short rail did not send are undefined (the slice keeps what its store held). A
+beat after the 256th of a rail without a last bit is discarded, and so is a beat that arrives with
+no requested rail outstanding. Every discarded beat still returns its credit.
 
 7. Outcomes where requests meet
 ===============================
@@ -174,6 +175,9 @@ A priori beat arrives in the cycle the slot starts  The second pass waits; the b
 the pass that needs it                              and the rail completes at its last beat
 A priori for a rail whose second pass is running    Cannot occur under the credit and ordering
                                                     rules; the request of that block was closed
+A priori beat taken at the edge at which the        The rail is outstanding from that edge, so the
+decoder takes a requested rail's last extrinsic     beat is written to it. A beat taken one edge
+beat                                                earlier with no rail outstanding is discarded
 Time sample while the detector reads the            The sample goes to the buffer being filled,
 equalized store                                     which no slot reads
 Parameter packet while blocks are in the slice      Applies only to blocks whose header follows
