@@ -148,7 +148,9 @@ A time sample has 24-bit I and Q parts ``s``. Each is rounded to 16 bits as ::
 
     r = sat16((s + 128) >> 8).
 
-At the nominal scale a PAM-4 level of +-1 is 1,024 and +-3 is 3,072.
+At the nominal scale a PAM-4 level of +-1 is 1,024 and +-3 is 3,072. Sample n of a block, counted
+from 0 in arrival order, gives step n of both rails (section 4.1), its I part to rail I and its Q
+part to rail Q.
 
 4. Detector arithmetic
 ======================
@@ -374,9 +376,12 @@ buffer.
 
 Received buffers are processed strictly in arrival order. A pilot block's weights are computed
 only after every earlier data block has been equalized, and later data blocks wait until the
-weights are written. A data block starts equalization only when an equalized buffer is free; the
-buffer is taken at that moment and the time samples fill buffers in the same order. Slots take
-complete equalized blocks in fill order.
+weights are written. A data block starts equalization only when an equalized buffer is free. The
+buffer is taken when the block's reads from its received buffer start, right after the last bin of
+the block before has been read, and the time samples fill buffers in the order in which they were
+taken. The last beats of the block before may then still wait for ``xf_spec_out_ready``, so
+``xf_time_ready`` can rise before the block's first equalized beat is offered. Slots take complete
+equalized blocks in fill order.
 
 9. Clocking, modes and reset
 ============================
