@@ -238,8 +238,8 @@ least the longest minimum of the three, where the slice's minimum is that of the
 Specification, section 9.6. While ``rst_n`` is low, and until ``clk_core`` runs after its release,
 every ready, valid and credit output of the slice is low. ``clk_core`` starts only if the source
 clock that ``rate_sel`` and ``test_mode`` select is running, and section 9.5 gives the first edge at
-which a port can take a transfer. ``test_mode`` may change only while ``rst_n`` is low or every port
-is idle, and ``rst_n`` stays high during shift (section 9.4).
+which a port can take a transfer. ``test_mode`` may change only while ``rst_n`` is low or while the
+slice is idle as section 9.4 defines it, and ``rst_n`` stays high during shift.
 
 The neighbours change rate together with the slices. Each counts edges from the change of
 ``rate_sel`` at its own pin, on the same source clocks, and must meet the five items of the Slice
