@@ -148,7 +148,9 @@ A time sample has 24-bit I and Q parts ``s``. Each is rounded to 16 bits as ::
 
     r = sat16((s + 128) >> 8).
 
-At the nominal scale a PAM-4 level of +-1 is 1,024 and +-3 is 3,072.
+At the nominal scale a PAM-4 level of +-1 is 1,024 and +-3 is 3,072. Sample n of a block, counted
+from 0 in arrival order, gives step n of both rails (section 4.1), its I part to rail I and its Q
+part to rail Q.
 
 4. Detector arithmetic
 ======================
@@ -300,6 +302,14 @@ of each slot fall in every 2,200 cycles, so ::
 
     2 x 1,024 + 4 x 38 = 2,200 cycles per block.
 
+The rate also needs the decoder to answer in time. A rail's second pass follows the other rail's
+pass of the same slot (I1, Q1, I2, Q2), so it can start one rail-pass and three turnarounds after
+the rail's last step. The decoder must answer each requested rail on its own, without waiting for
+later extrinsic beats, and return the rail's last a priori beat within 1,024 cycles of the rail's
+last extrinsic beat. The three turnarounds cover the slice's own latency, from the last step to the
+last extrinsic beat and from the last a priori beat to the first step, so an answer within that
+bound holds no second pass unless a full extrinsic FIFO has already stalled the slots.
+
 5.4 In-place store sharing
 --------------------------
 
@@ -366,9 +376,12 @@ buffer.
 
 Received buffers are processed strictly in arrival order. A pilot block's weights are computed
 only after every earlier data block has been equalized, and later data blocks wait until the
-weights are written. A data block starts equalization only when an equalized buffer is free; the
-buffer is taken at that moment and the time samples fill buffers in the same order. Slots take
-complete equalized blocks in fill order.
+weights are written. A data block starts equalization only when an equalized buffer is free. The
+buffer is taken when the block's reads from its received buffer start, right after the last bin of
+the block before has been read, and the time samples fill buffers in the order in which they were
+taken. The last beats of the block before may then still wait for ``xf_spec_out_ready``, so
+``xf_time_ready`` can rise before the block's first equalized beat is offered. Slots take complete
+equalized blocks in fill order.
 
 9. Clocking, modes and reset
 ============================
@@ -479,8 +492,11 @@ scan port timed at 40% of the active clock. It is 1 to shift and 0 to capture, s
 times it at 40% of the ``clk_scan`` period, and the functional modes hold it at 0. Both functional
 clocks keep running in shift. A change
 of ``rate_sel`` during shift is held and made, with the quiet sequence, once ``scan_en`` is low.
-``test_mode`` changes only while ``rst_n`` is low or while every port is idle, and ``rst_n`` stays
-high during shift, since ``clk_core`` stops in reset.
+It is made at the first switch point of the quiet sequence that meets ``scan_en`` low (the edge at
+which ``rate_now`` changes in section 9.7), and the ready, valid and credit outputs are free while
+``scan_en`` is high. ``test_mode`` changes only while ``rst_n`` is low or while the slice is idle,
+which means that it holds no block and that no beat or credit is offered or owed in either
+direction at any port. ``rst_n`` stays high during shift, since ``clk_core`` stops in reset.
 
 9.5 Resets
 ----------
