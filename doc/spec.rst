@@ -490,10 +490,9 @@ shift       Any           1              Any          ``clk_scan``
 ``rate_sel`` and ``test_mode`` are asynchronous and synchronized inside the slice. ``scan_en`` is a
 scan port timed at 40% of the active clock. It is 1 to shift and 0 to capture, so the shift mode
 times it at 40% of the ``clk_scan`` period, and the functional modes hold it at 0. Both functional
-clocks keep running in shift. A change
-of ``rate_sel`` during shift is held and made, with the quiet sequence, once ``scan_en`` is low.
-It is made at the first switch point of the quiet sequence that meets ``scan_en`` low (the edge at
-which ``rate_now`` changes in section 9.7), and the ready, valid and credit outputs are free while
+clocks keep running in shift. A change of ``rate_sel`` during shift is held and made, with the
+quiet sequence, at its first switch point that meets ``scan_en`` low (the edge at which
+``rate_now`` changes in section 9.7). The ready, valid and credit outputs are free while
 ``scan_en`` is high. ``test_mode`` changes only while ``rst_n`` is low or while the slice is idle,
 which means that it holds no block and that no beat or credit is offered or owed in either
 direction at any port. ``rst_n`` stays high during shift, since ``clk_core`` stops in reset.
