@@ -50,8 +50,11 @@ module spec_rx_tb;
   bit          took = 1'b0;
   int          consumed = 0;
   logic        quiet_seen = 1'b0;
+  logic        reset_seen = 1'b0;
   int          first_take = -1;
   int          cycle = 0;
+  int          beats_to_header = 0;
+  int          held = 0;
 
   always #5 clk = ~clk;
 
@@ -115,6 +118,37 @@ module spec_rx_tb;
     end
     if (!core_rst_n || quiet_seen) begin
       check(!xf_spec_in_ready, "ready low in reset and while quiet");
+    end
+  end
+
+  // Received-buffer admission
+  // The stream is parsed as taken, and a block holds its buffer from its
+  // header until its done pulse.
+  always @(posedge clk) begin
+    reset_seen <= core_rst_n;
+    if (reset_seen && core_rst_n && !quiet_seen && beats_to_header == 0 && held < 2) begin
+      check(xf_spec_in_ready, $sformatf("ready high at a header with %0d buffers held", held));
+    end
+    if (xf_spec_in_valid && xf_spec_in_ready) begin
+      if (beats_to_header > 0) begin
+        beats_to_header--;
+      end else begin
+        check(held < 2, $sformatf("header %h taken with both received buffers held", xf_spec_in_data));
+        case (xf_spec_in_data[63:62])
+          HDR_DATA, HDR_PILOT: begin
+            beats_to_header = 256;
+            held++;
+          end
+          HDR_PARAMETER: begin
+            beats_to_header = 1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+    if (est_head_done || apply_head_done) begin
+      held--;
     end
   end
 
