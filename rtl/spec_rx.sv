@@ -33,15 +33,15 @@ module spec_rx
   } parse_state_t;
 
   logic         take;
-  logic         consume;
-  logic         main_valid;
-  logic [63:0]  main_data;
-  logic         skid_valid;
-  logic [63:0]  skid_data;
-  logic         skid_valid_next;
+  logic [1:0]   port_type;
+  parse_state_t port_state;
+  parse_state_t port_state_next;
+  logic [7:0]   port_count;
 
-  parse_state_t state;
-  logic [7:0]   beat_count;
+  logic         beat_valid;
+  logic [63:0]  beat_data;
+  parse_state_t beat_state;
+  logic [7:0]   beat_index;
   logic [1:0]   header_type;
   logic         header_taken;
   logic         block_header;
@@ -51,74 +51,37 @@ module spec_rx
   logic         write_pointer;
   logic         head_pointer;
   logic [1:0]   buffer_in_use;
+  logic [1:0]   buffer_in_use_next;
   logic [1:0]   buffer_full;
   logic [1:0]   buffer_pilot;
   param_set_t [1:0] buffer_params;
   logic         buffer_free;
   logic         head_done;
 
-  // Skid buffer
-  // Ready is a register, so one more beat can arrive after the main
-  // register stops draining; the skid register takes it.
-  assign take = xf_spec_in_valid & xf_spec_in_ready;
-  assign skid_valid_next = (skid_valid | (take & main_valid)) & ~consume;
+  // Stream position at the port
+  // The stream is parsed as it is taken, so that the ready register can
+  // refuse a header one cycle ahead. Each beat keeps its position in the
+  // input register.
+  assign take      = xf_spec_in_valid & xf_spec_in_ready;
+  assign port_type = xf_spec_in_data[63:62];
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      main_valid <= skid_valid | take | (main_valid & ~consume);
-      skid_valid <= skid_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (consume | ~main_valid) begin
-      main_data <= skid_valid ? skid_data : xf_spec_in_data;
-    end
-    if (!skid_valid) begin
-      skid_data <= xf_spec_in_data;
-    end
-  end
-
-  // Ready port
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      xf_spec_in_ready <= 1'b0;
-    end else begin
-      xf_spec_in_ready <= ~skid_valid_next & ~ports_quiet;
-    end
-  end
-
-  // Parser
-  // A header is taken only while the next received buffer is free, for
-  // every header type.
-  assign header_type  = main_data[63:62];
-  assign buffer_free  = ~buffer_in_use[write_pointer];
-  assign consume      = main_valid & ((state != EXPECT_HEADER) | buffer_free);
-  assign header_taken = consume & (state == EXPECT_HEADER);
-  assign block_header = header_taken & ((header_type == HDR_DATA) | (header_type == HDR_PILOT));
-  assign last_beat    = consume & (state == EXPECT_BLOCK) & (beat_count == 8'd255);
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      state <= EXPECT_HEADER;
-    end else if (consume) begin
-      case (state)
+  always_comb begin
+    port_state_next = port_state;
+    if (take) begin
+      case (port_state)
         EXPECT_HEADER: begin
-          if (block_header) begin
-            state <= EXPECT_BLOCK;
-          end else if (header_type == HDR_PARAMETER) begin
-            state <= EXPECT_PARAMETER;
+          if ((port_type == HDR_DATA) | (port_type == HDR_PILOT)) begin
+            port_state_next = EXPECT_BLOCK;
+          end else if (port_type == HDR_PARAMETER) begin
+            port_state_next = EXPECT_PARAMETER;
           end
         end
         EXPECT_PARAMETER: begin
-          state <= EXPECT_HEADER;
+          port_state_next = EXPECT_HEADER;
         end
         default: begin
-          if (beat_count == 8'd255) begin
-            state <= EXPECT_HEADER;
+          if (port_count == 8'd255) begin
+            port_state_next = EXPECT_HEADER;
           end
         end
       endcase
@@ -126,12 +89,53 @@ module spec_rx
   end
 
   always_ff @(posedge clk) begin
-    if (block_header) begin
-      beat_count <= 8'd0;
-    end else if (consume) begin
-      beat_count <= beat_count + 8'd1;
+    if (!core_rst_n) begin
+      port_state <= EXPECT_HEADER;
+    end else begin
+      port_state <= port_state_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (take & (port_state == EXPECT_HEADER)) begin
+      port_count <= 8'd0;
+    end else if (take) begin
+      port_count <= port_count + 8'd1;
+    end
+  end
+
+  // Ready port
+  // Ready falls ahead of a header of any type while both received buffers
+  // are held. Block and parameter beats are always taken.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      xf_spec_in_ready <= 1'b0;
+    end else begin
+      xf_spec_in_ready <= ~ports_quiet & ((port_state_next != EXPECT_HEADER) | ~&buffer_in_use_next);
+    end
+  end
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_data  <= xf_spec_in_data;
+      beat_state <= port_state;
+      beat_index <= port_count;
+    end
+  end
+
+  assign header_type  = beat_data[63:62];
+  assign header_taken = beat_valid & (beat_state == EXPECT_HEADER);
+  assign block_header = header_taken & ((header_type == HDR_DATA) | (header_type == HDR_PILOT));
+  assign last_beat    = beat_valid & (beat_state == EXPECT_BLOCK) & (beat_index == 8'd255);
 
   // Current parameter set
   // The pass count sits in the header and the rest in the next beat, and
@@ -140,21 +144,22 @@ module spec_rx
     if (!core_rst_n) begin
       current_params <= PARAM_RESET;
     end else if (header_taken & (header_type == HDR_PARAMETER)) begin
-      current_params.two_pass <= main_data[0];
-    end else if (consume & (state == EXPECT_PARAMETER)) begin
-      current_params.noise_var <= main_data[63:48];
-      current_params.taps      <= main_data[47:0];
+      current_params.two_pass <= beat_data[0];
+    end else if (beat_valid & (beat_state == EXPECT_PARAMETER)) begin
+      current_params.noise_var <= beat_data[63:48];
+      current_params.taps      <= beat_data[47:0];
     end
   end
 
   // Received-spectrum writes
-  assign rx_wr_en     = consume & (state == EXPECT_BLOCK);
+  assign rx_wr_en     = beat_valid & (beat_state == EXPECT_BLOCK);
   assign rx_wr_buffer = write_pointer;
-  assign rx_wr_addr   = beat_count;
-  assign rx_wr_data   = main_data;
+  assign rx_wr_addr   = beat_index;
+  assign rx_wr_data   = beat_data;
 
   // Buffer bookkeeping
-  assign head_done = est_head_done | apply_head_done;
+  assign buffer_free = ~buffer_in_use[write_pointer];
+  assign head_done   = est_head_done | apply_head_done;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -172,16 +177,15 @@ module spec_rx
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : slot
 
+    assign buffer_in_use_next[buffer] = (block_header & (write_pointer == buffer)) |
+                                        (buffer_in_use[buffer] & ~(head_done & (head_pointer == buffer)));
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         buffer_in_use[buffer] <= 1'b0;
         buffer_full[buffer]   <= 1'b0;
       end else begin
-        if (block_header & (write_pointer == buffer)) begin
-          buffer_in_use[buffer] <= 1'b1;
-        end else if (head_done & (head_pointer == buffer)) begin
-          buffer_in_use[buffer] <= 1'b0;
-        end
+        buffer_in_use[buffer] <= buffer_in_use_next[buffer];
         if (last_beat & (write_pointer == buffer)) begin
           buffer_full[buffer] <= 1'b1;
         end else if (head_done & (head_pointer == buffer)) begin
@@ -210,6 +214,7 @@ module spec_rx
     if (core_rst_n) begin
       done_needs_head : assert (!head_done || head_valid);
       one_consumer    : assert (!(est_head_done && apply_head_done));
+      header_admitted : assert (!header_taken || buffer_free);
     end
   end
 
