@@ -38,8 +38,8 @@ states, SS corner, before scan and repair) from runs/synth_states.rst.
 ============== ============================================================= ================== =======
 Unit           Function                                                      Rate               Cells
 ============== ============================================================= ================== =======
-spec_rx        Skid buffer, header and parameter parser, received-spectrum   1 beat/cycle       1,588
-               writes, dispatch in arrival order
+spec_rx        Header and parameter parser, received-spectrum writes,        1 beat/cycle       1,588
+               dispatch in arrival order
 chan_est       Per-bin channel estimate from a pilot block, MMSE weight      1 bin/cycle        14,773
                with a pipelined reciprocal
 fde_apply      Two complex weight multiplies, spectrum output                2 bins/cycle       12,454
