@@ -29,6 +29,7 @@ TAPS = {
     "tight":    (48, 24, 8, -4, 2, 1),
     "short":    (72, 12, -6, 2, 2, -1),
     "negative": (64, -20, 10, -6, 4, -2),
+    "none":     (0, 0, 0, 0, 0, 0),
 }
 
 
@@ -82,6 +83,10 @@ CASES = {
         RESERVED, DATA, RESERVED, RESERVED,
         packet("medium", 1500, 1), DATA, RESERVED,
     ]),
+    "no_channel": dict(seed=110, samples=["zero", "random"], apriori="full_range",
+                       items=[packet("none", 4096, 2), DATA, DATA]),
+    "buffers_held": dict(seed=111, items=[packet("mild", 1500, 2), PILOT] + [DATA] * 5 +
+                         [packet("short", 2000, 1), DATA]),
 }
 
 
@@ -142,6 +147,21 @@ def apriori(codes, rng):
     return values
 
 
+# Any 8-bit value, with the extremes at the two steps of the first beat pair
+def apriori_full_range(rng):
+    la0 = rng.integers(-128, 128, size=model.STEPS)
+    la1 = rng.integers(-128, 128, size=model.STEPS)
+    la0[model.HALF], la1[model.HALF] = 126, 0
+    la0[model.HALF - 1], la1[model.HALF - 1] = 127, -128
+    return [la0, la1]
+
+
+def override_samples(kind, rng):
+    if kind == "zero":
+        return np.zeros(model.STEPS, dtype=np.int64), np.zeros(model.STEPS, dtype=np.int64)
+    return tuple(rng.integers(-(1 << 23), 1 << 23, size=model.STEPS) for _ in range(2))
+
+
 # ============================================================================
 # One case
 # ============================================================================
@@ -183,12 +203,18 @@ def build(case, states):
     equalized = model.front_end(model.parse_spectrum(spec_in))
     time_in = []
     apr_in = []
-    for block, (codes, channel, params) in zip(equalized, transmitted):
-        sample_i, sample_q = engine_time_samples(block, channel)
+    for index, (block, (codes, channel, params)) in enumerate(zip(equalized, transmitted)):
+        if "samples" in case:
+            sample_i, sample_q = override_samples(case["samples"][index], rng)
+        else:
+            sample_i, sample_q = engine_time_samples(block, channel)
         time_in += [model.pack_time(i, q) for i, q in zip(sample_i, sample_q)]
         if params.two_pass:
             for rail in range(2):
-                apr_in += model.apr_beats(*apriori(codes[rail], rng))
+                if case.get("apriori") == "full_range":
+                    apr_in += model.apr_beats(*apriori_full_range(rng))
+                else:
+                    apr_in += model.apr_beats(*apriori(codes[rail], rng))
 
     result = model.run_slice(spec_in, time_in, apr_in, states)
     return spec_in, time_in, apr_in, result, [codes for codes, _, _ in transmitted]
