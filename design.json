@@ -86,7 +86,7 @@
       "+test=apr_late +case=ends_odd",
       "+test=passes_mixed +case=passes_mixed",
       "+test=ends_odd +case=ends_odd",
-      "+test=ends_even +case=ends_even",
+      "+test=ends_even +case=ends_even +then=ends_odd +then_test=apr_after_q1",
       "+test=reset_mid +case=workload +then=short",
       "+test=no_pilot +case=no_pilot +then=reserved",
       "+test=rate_switch +case=workload +seed=5"

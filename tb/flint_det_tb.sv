@@ -123,17 +123,20 @@ module flint_det_tb;
   int     rail_block;
   int     rail_pass;
   bit     rail_request;
+  longint rail_first_cycle;
 
   // Slots as seen on the extrinsic port
   bit     slot_busy       [2];
   int     slot_block      [2];
   int     slot_rails_done [2];
+  int     slot_blocks     [2];
 
   // Blocks
   int     blocks_started;
   int     blocks_done;
   longint done_cycle     [MAX_BLOCKS];
   longint q1_end_cycle   [MAX_BLOCKS];
+  bit     q1_done        [MAX_BLOCKS];
   longint longest_wait;
 
   // A priori requests, in completion order
@@ -166,6 +169,7 @@ module flint_det_tb;
   string test_name;
   string case_name;
   string then_name;
+  string then_test;
   string case_root;
   real   period_ns;
   int    seed;
@@ -186,6 +190,8 @@ module flint_det_tb;
   int    switch_limit;
   bit    measure;
   bit    expect_apr_stall;
+  bit    apr_after_q1;
+  int    rail_limit;
 
   task automatic choose_settings();
     narrow_rate      = 0;
@@ -204,6 +210,8 @@ module flint_det_tb;
     switch_limit     = 0;
     measure          = 0;
     expect_apr_stall = 0;
+    apr_after_q1     = 0;
+    rail_limit       = 0;
 
     case (test_name)
       "workload": begin
@@ -246,6 +254,12 @@ module flint_det_tb;
       end
       "ends_even": begin
         time_latency = 0;
+      end
+      "apr_after_q1": begin
+        credit_delay = 0;
+        apr_delay    = 0;
+        apr_after_q1 = 1;
+        rail_limit   = 1024;
       end
       "pilots_params", "ends_odd", "no_pilot": begin
       end
@@ -440,6 +454,7 @@ module flint_det_tb;
     rail_block     = 0;
     rail_pass      = 0;
     rail_request   = 0;
+    rail_first_cycle = 0;
     blocks_started = 0;
     blocks_done    = 0;
     longest_wait   = 0;
@@ -458,11 +473,13 @@ module flint_det_tb;
       slot_busy[s]       = 0;
       slot_block[s]      = 0;
       slot_rails_done[s] = 0;
+      slot_blocks[s]     = 0;
     end
     for (int b = 0; b < MAX_BLOCKS; b++) begin
       out_block_cycle[b] = 0;
       done_cycle[b]      = 0;
       q1_end_cycle[b]    = 0;
+      q1_done[b]         = 0;
       apr_complete[b][0] = 0;
       apr_complete[b][1] = 0;
     end
@@ -578,6 +595,7 @@ module flint_det_tb;
                        request ? "two-pass" : "one-pass", two_pass[block] ? "two passes" : "one pass"));
       end
       blocks_started++;
+      slot_blocks[slot]++;
       slot_busy[slot]       = 1;
       slot_block[slot]      = block;
       slot_rails_done[slot] = 0;
@@ -589,9 +607,10 @@ module flint_det_tb;
       rail_pass = slot_rails_done[slot];
     end
 
-    rail_slot    = slot;
-    rail_block   = slot_block[slot];
-    rail_request = request;
+    rail_slot        = slot;
+    rail_block       = slot_block[slot];
+    rail_request     = request;
+    rail_first_cycle = cycle;
 
     // A second pass needs its rail's a priori values complete
     if (rail_pass >= 2 && !apr_complete[rail_block][rail_pass - 2]) begin
@@ -619,6 +638,7 @@ module flint_det_tb;
     end
     if (rail_pass == 1) begin
       q1_end_cycle[block] = cycle;
+      q1_done[block]      = 1;
     end
 
     if (slot_rails_done[slot] == (two_pass[block] ? 4 : 2)) begin
@@ -695,6 +715,18 @@ module flint_det_tb;
     return apr_extra_period > 0 && index % apr_extra_period == apr_extra_period - 1;
   endfunction
 
+  // A decoder whose codeword spans the block may answer its rail I only
+  // once it also has rail Q1
+  function automatic bit request_answerable();
+    int block;
+
+    if (request_head >= request_tail || request_ready[request_head] > cycle) begin
+      return 0;
+    end
+    block = request_block[request_head];
+    return !(apr_after_q1 && request_rail[request_head] == 0 && !q1_done[block]);
+  endfunction
+
   task automatic serve_a_priori();
     bit send;
     int block;
@@ -702,8 +734,7 @@ module flint_det_tb;
     int rail_beats;
     int base;
 
-    send = request_head < request_tail && request_ready[request_head] <= cycle &&
-           apr_credits > 0 && !chance(apr_gap_pct);
+    send = request_answerable() && apr_credits > 0 && !chance(apr_gap_pct);
     dec_apr_valid = send;
     dec_apr_data  = '0;
 
@@ -927,6 +958,15 @@ module flint_det_tb;
     serve_extrinsics();
     serve_a_priori();
 
+    // A rail sends one beat per step pair, 512 cycles in all. With credits
+    // back at once nothing stalls it, as a priori waits fall at turnarounds.
+    if (rail_limit > 0 && rail_beat > 0 && cycle - rail_first_cycle > longint'(rail_limit)) begin
+      fail($sformatf("block %0d rail %0s pass %0d of slot %0s stopped: %0d of %0d extrinsic beats %0d cycles after its first, %0d of %0d credits home, %0d a priori rails owed: %s",
+                     rail_block, rail_pass % 2 == 0 ? "I" : "Q", rail_pass / 2 + 1, rail_slot == 0 ? "A" : "B",
+                     rail_beat, BEATS, cycle - rail_first_cycle, ext_credits, EXT_CREDITS,
+                     request_tail - request_head, progress()));
+    end
+
     if (cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("no transfer for %0d cycles: %s", STALL_LIMIT, progress()));
     end
@@ -980,6 +1020,11 @@ module flint_det_tb;
     $display("RESULT test=%s case=%s cycles %0d blocks %0d spec_out %0d ext %0d apr %0d extra apr %0d rate switches %0d longest second-pass wait %0d PASS",
              test_name, name, drained - start, block_count, out_taken, ext_taken, apr_sent, apr_extra_sent,
              switches_done, longest_wait);
+
+    if (apr_after_q1 && (slot_blocks[0] == 0 || slot_blocks[1] == 0)) begin
+      fail($sformatf("the decoder that waits for Q1 saw %0d blocks in slot A and %0d in slot B",
+                     slot_blocks[0], slot_blocks[1]));
+    end
 
     if (expect_apr_stall && longest_wait < 1000) begin
       fail($sformatf("late a priori values did not hold a second pass (longest wait %0d cycles)", longest_wait));
@@ -1039,6 +1084,9 @@ module flint_det_tb;
     if (!$value$plusargs("then=%s", then_name)) begin
       then_name = "";
     end
+    if (!$value$plusargs("then_test=%s", then_test)) begin
+      then_test = "";
+    end
     if (!$value$plusargs("cases=%s", case_root)) begin
       case_root = "tests/cases";
     end
@@ -1050,8 +1098,8 @@ module flint_det_tb;
     rate_sel = narrow_rate;
 
     rate_name = narrow_rate ? "narrow" : "wide";
-    $display("RESULT test=%s case=%s then=%s rate %s clk_wide %0.3f ns", test_name, case_name,
-             then_name, rate_name, period_ns);
+    $display("RESULT test=%s case=%s then=%s then_test=%s rate %s clk_wide %0.3f ns", test_name,
+             case_name, then_name, then_test, rate_name, period_ns);
 
     next_cycle();
     apply_reset();
@@ -1061,7 +1109,13 @@ module flint_det_tb;
     // that counted the credit pulses offered during the reset overruns 16.
     if (then_name != "") begin
       abort_after_ext = 0;
-      if (test_name == "reset_mid") begin
+      if (then_test != "") begin
+        test_name = then_test;
+        choose_settings();
+        if (narrow_rate != rate_sel) begin
+          fail("the chained test must run at the rate of the first");
+        end
+      end else if (test_name == "reset_mid") begin
         credit_delay = 64;
       end
       apply_reset();
