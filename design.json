@@ -85,7 +85,7 @@
       "+test=credits_starved +case=ends_even",
       "+test=apr_late +case=ends_odd",
       "+test=passes_mixed +case=passes_mixed",
-      "+test=ends_odd +case=ends_odd",
+      "+test=ends_odd +case=ends_odd +then=no_channel",
       "+test=ends_even +case=ends_even +then=ends_odd +then_test=apr_after_q1",
       "+test=reset_mid +case=workload +then=short",
       "+test=no_pilot +case=no_pilot +then=reserved",

@@ -385,6 +385,48 @@ module flint_det_tb;
   bit two_pass     [MAX_BLOCKS];
   int ext_offset   [MAX_BLOCKS];
   int apr_offset   [MAX_BLOCKS];
+  bit no_channel   [MAX_BLOCKS];
+
+  // Walks the case's own spectrum stream. A data block whose parameter set
+  // has every tap 0 carries no channel information.
+  task automatic parse_spectrum_in(input string name);
+    int          index;
+    int          block;
+    logic [1:0]  kind;
+    bit          taps_zero;
+
+    index     = 0;
+    block     = 0;
+    taps_zero = 0;
+
+    while (index < spec_count) begin
+      kind = spec_in_mem[index][63:62];
+      case (kind)
+        2'd0, 2'd1: begin
+          if (kind == 2'd0 && block >= block_count) begin
+            fail($sformatf("case %s: more blocks in the spectrum input than the summary gives", name));
+          end
+          if (kind == 2'd0) begin
+            no_channel[block] = taps_zero;
+            block++;
+          end
+          index += BEATS + 1;
+        end
+        2'd2: begin
+          taps_zero = spec_in_mem[index + 1][47:0] == '0;
+          index += 2;
+        end
+        default: begin
+          index++;
+        end
+      endcase
+    end
+
+    if (index != spec_count || block != block_count) begin
+      fail($sformatf("case %s: spectrum input holds %0d data blocks in %0d beats, summary %0d in %0d",
+                     name, block, index, block_count, spec_count));
+    end
+  endtask
 
   task automatic load_case(input string name);
     string folder;
@@ -434,6 +476,8 @@ module flint_det_tb;
         apr_total != two_pass_count * 2 * BEATS) begin
       fail($sformatf("case %s: summary counts disagree", name));
     end
+
+    parse_spectrum_in(name);
   endtask
 
   task automatic clear_state();
@@ -648,6 +692,37 @@ module flint_det_tb;
     end
   endtask
 
+  // A priori value of one bit of one step, as the decoder returned it
+  function automatic int a_priori(input int block, input int pass, input int step, input int bit_index);
+    logic [32:0] word;
+
+    if (pass < 2) begin
+      return 0;
+    end
+    word = apr_mem[apr_offset[block] + (pass - 2) * BEATS + step / 2];
+    return int'($signed(word[16 * (step % 2) + 8 * bit_index +: 8]));
+  endfunction
+
+  // With every tap 0 every branch of a step has the same channel metric, so
+  // the LLR of the step is its own a priori value and the extrinsic is 0,
+  // whatever the samples and the a priori values.
+  task automatic check_no_channel(input logic [41:0] beat);
+    int upper;
+    int lower;
+
+    if (beat[31:0] == '0) begin
+      return;
+    end
+    upper = BEATS + rail_beat;
+    lower = BEATS - 1 - rail_beat;
+    fail($sformatf("extrinsic beat of block %0d rail-pass %0d step pair %0d on a channel with every tap 0: E0 %0d E1 %0d of step %0d (La %0d %0d), E0 %0d E1 %0d of step %0d (La %0d %0d); each must be 0",
+                   rail_block, rail_pass, rail_beat,
+                   $signed(beat[7:0]), $signed(beat[15:8]), upper,
+                   a_priori(rail_block, rail_pass, upper, 0), a_priori(rail_block, rail_pass, upper, 1),
+                   $signed(beat[23:16]), $signed(beat[31:24]), lower,
+                   a_priori(rail_block, rail_pass, lower, 0), a_priori(rail_block, rail_pass, lower, 1)));
+  endtask
+
   task automatic take_extrinsic(input logic [41:0] beat);
     logic [41:0] expected;
 
@@ -660,6 +735,10 @@ module flint_det_tb;
     end else if (int'(beat[40]) != rail_slot) begin
       fail($sformatf("extrinsic beat %0d of a rail of slot %0d carries slot %0d",
                      rail_beat, rail_slot, beat[40]));
+    end
+
+    if (no_channel[rail_block]) begin
+      check_no_channel(beat);
     end
 
     expected = ext_mem[ext_offset[rail_block] + rail_pass * BEATS + rail_beat];
