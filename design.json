@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=narrow +case=narrow",
-      "+test=pilots_params +case=pilots_params",
+      "+test=pilots_params +case=pilots_params +then=buffers_held +then_test=buffers_held",
       "+test=backpressure +case=pilots_params +seed=3",
       "+test=credits_starved +case=ends_even",
       "+test=apr_late +case=ends_odd",

@@ -15,6 +15,7 @@ module flint_det_tb;
   localparam int APR_WORDS   = 16384;
   localparam int CASE_WORDS  = 128;
   localparam int MAX_BLOCKS  = CASE_WORDS - 8;
+  localparam int MAX_INPUTS  = 2 * MAX_BLOCKS;
 
   localparam int BEATS       = 256;
   localparam int SAMPLES     = 512;
@@ -98,6 +99,9 @@ module flint_det_tb;
   // Spectrum input
   int     spec_next;
   bit     spec_offered;
+  int     inputs_received;
+  longint header_held;
+  bit     hold_released;
 
   // Spectrum output
   int     out_taken;
@@ -192,6 +196,9 @@ module flint_det_tb;
   bit    expect_apr_stall;
   bit    apr_after_q1;
   int    rail_limit;
+  int    hold_apr_blocks;
+  int    hold_time_block;
+  int    hold_cycles;
 
   task automatic choose_settings();
     narrow_rate      = 0;
@@ -212,6 +219,9 @@ module flint_det_tb;
     expect_apr_stall = 0;
     apr_after_q1     = 0;
     rail_limit       = 0;
+    hold_apr_blocks  = 0;
+    hold_time_block  = -1;
+    hold_cycles      = 0;
 
     case (test_name)
       "workload": begin
@@ -260,6 +270,11 @@ module flint_det_tb;
         apr_delay    = 0;
         apr_after_q1 = 1;
         rail_limit   = 1024;
+      end
+      "buffers_held": begin
+        hold_apr_blocks = 2;
+        hold_time_block = 2;
+        hold_cycles     = 200;
       end
       "pilots_params", "ends_odd", "no_pilot": begin
       end
@@ -387,6 +402,12 @@ module flint_det_tb;
   int apr_offset   [MAX_BLOCKS];
   bit no_channel   [MAX_BLOCKS];
 
+  // Headers, and the data and pilot blocks of the spectrum input in order
+  bit is_header    [SPEC_WORDS];
+  int input_end    [MAX_INPUTS];
+  int input_block  [MAX_INPUTS];
+  int input_count;
+
   // Walks the case's own spectrum stream. A data block whose parameter set
   // has every tap 0 carries no channel information.
   task automatic parse_spectrum_in(input string name);
@@ -395,17 +416,25 @@ module flint_det_tb;
     logic [1:0]  kind;
     bit          taps_zero;
 
-    index     = 0;
-    block     = 0;
-    taps_zero = 0;
+    for (int i = 0; i < SPEC_WORDS; i++) begin
+      is_header[i] = 0;
+    end
+    index       = 0;
+    block       = 0;
+    input_count = 0;
+    taps_zero   = 0;
 
     while (index < spec_count) begin
+      is_header[index] = 1;
       kind = spec_in_mem[index][63:62];
       case (kind)
         2'd0, 2'd1: begin
-          if (kind == 2'd0 && block >= block_count) begin
+          if (input_count >= MAX_INPUTS || (kind == 2'd0 && block >= block_count)) begin
             fail($sformatf("case %s: more blocks in the spectrum input than the summary gives", name));
           end
+          input_end[input_count]   = index + BEATS;
+          input_block[input_count] = kind == 2'd0 ? block : -1;
+          input_count++;
           if (kind == 2'd0) begin
             no_channel[block] = taps_zero;
             block++;
@@ -483,6 +512,9 @@ module flint_det_tb;
   task automatic clear_state();
     spec_next      = 0;
     spec_offered   = 0;
+    inputs_received = 0;
+    header_held    = 0;
+    hold_released  = 0;
     out_taken      = 0;
     out_waiting    = 0;
     out_waiting_data = '0;
@@ -537,6 +569,21 @@ module flint_det_tb;
   // Transform engine: spectrum input
   // ==========================================================================
 
+  // A data block keeps its received buffer until the equalizer has read all
+  // of it, which is after its first output beat. Both buffers are therefore
+  // held while the last two blocks in are data blocks that have not started
+  // to leave. A pilot's buffer is freed at no point seen at the ports, so
+  // a pilot among the two leaves the question open.
+  function automatic bit both_buffers_held();
+    int older;
+
+    if (inputs_received < 2) begin
+      return 0;
+    end
+    older = input_block[inputs_received - 2];
+    return older >= 0 && input_block[inputs_received - 1] >= 0 && out_taken <= older * BEATS;
+  endfunction
+
   task automatic drive_spectrum_in();
     if (!spec_offered && spec_next < spec_count && !chance(spec_gap_pct)) begin
       spec_offered = 1;
@@ -545,6 +592,13 @@ module flint_det_tb;
     xf_spec_in_data  = spec_offered ? spec_in_mem[spec_next] : '0;
 
     if (spec_offered && xf_spec_in_ready) begin
+      if (is_header[spec_next] && both_buffers_held()) begin
+        fail($sformatf("header beat %0d taken (xf_spec_in_ready high) while both received buffers hold data blocks %0d and %0d, neither of which has started to leave",
+                       spec_next, input_block[inputs_received - 2], input_block[inputs_received - 1]));
+      end
+      if (inputs_received < input_count && spec_next == input_end[inputs_received]) begin
+        inputs_received++;
+      end
       spec_next++;
       spec_offered  = 0;
       last_progress = cycle;
@@ -594,6 +648,9 @@ module flint_det_tb;
 
     block = time_next / SAMPLES;
     if (time_next >= time_count || out_taken < (block + 1) * BEATS) begin
+      return 0;
+    end
+    if (block == hold_time_block && !hold_released) begin
       return 0;
     end
     return cycle >= out_block_cycle[block] + longint'(time_latency);
@@ -795,7 +852,8 @@ module flint_det_tb;
   endfunction
 
   // A decoder whose codeword spans the block may answer its rail I only
-  // once it also has rail Q1
+  // once it also has rail Q1, and a held decoder answers nothing of the
+  // first blocks until the bench lets go.
   function automatic bit request_answerable();
     int block;
 
@@ -803,7 +861,10 @@ module flint_det_tb;
       return 0;
     end
     block = request_block[request_head];
-    return !(apr_after_q1 && request_rail[request_head] == 0 && !q1_done[block]);
+    if (apr_after_q1 && request_rail[request_head] == 0 && !q1_done[block]) begin
+      return 0;
+    end
+    return hold_released || block >= hold_apr_blocks;
   endfunction
 
   task automatic serve_a_priori();
@@ -1011,6 +1072,23 @@ module flint_det_tb;
                      ext_taken, ext_count, apr_sent, apr_count, blocks_done, block_count);
   endfunction
 
+  // The header after two data blocks that wait in the received buffers is
+  // offered for hold_cycles cycles, and then the decoder and the engine let
+  // the held blocks go.
+  task automatic hold_buffers();
+    if (spec_offered && is_header[spec_next] && both_buffers_held()) begin
+      header_held++;
+    end else begin
+      header_held = 0;
+    end
+    if (header_held >= longint'(hold_cycles)) begin
+      hold_released = 1;
+      $display("RESULT test=%s case=%s cycle=%0d header beat %0d not taken in %0d cycles with data blocks %0d and %0d held; blocks released",
+               test_name, case_name, cycle, spec_next, hold_cycles,
+               input_block[inputs_received - 2], input_block[inputs_received - 1]);
+    end
+  endtask
+
   // Every step: check the held output beat, then set each input and count
   // the transfers that the next rising edge completes.
   task automatic step();
@@ -1036,6 +1114,10 @@ module flint_det_tb;
     drive_time();
     serve_extrinsics();
     serve_a_priori();
+
+    if (hold_cycles > 0 && !hold_released) begin
+      hold_buffers();
+    end
 
     // A rail sends one beat per step pair, 512 cycles in all. With credits
     // back at once nothing stalls it, as a priori waits fall at turnarounds.
