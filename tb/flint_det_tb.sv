@@ -15,6 +15,7 @@ module flint_det_tb;
   localparam int APR_WORDS   = 16384;
   localparam int CASE_WORDS  = 128;
   localparam int MAX_BLOCKS  = CASE_WORDS - 8;
+  localparam int MAX_INPUTS  = 2 * MAX_BLOCKS;
 
   localparam int BEATS       = 256;
   localparam int SAMPLES     = 512;
@@ -98,6 +99,9 @@ module flint_det_tb;
   // Spectrum input
   int     spec_next;
   bit     spec_offered;
+  int     inputs_received;
+  longint header_held;
+  bit     hold_released;
 
   // Spectrum output
   int     out_taken;
@@ -123,17 +127,20 @@ module flint_det_tb;
   int     rail_block;
   int     rail_pass;
   bit     rail_request;
+  longint rail_first_cycle;
 
   // Slots as seen on the extrinsic port
   bit     slot_busy       [2];
   int     slot_block      [2];
   int     slot_rails_done [2];
+  int     slot_blocks     [2];
 
   // Blocks
   int     blocks_started;
   int     blocks_done;
   longint done_cycle     [MAX_BLOCKS];
   longint q1_end_cycle   [MAX_BLOCKS];
+  bit     q1_done        [MAX_BLOCKS];
   longint longest_wait;
 
   // A priori requests, in completion order
@@ -166,6 +173,7 @@ module flint_det_tb;
   string test_name;
   string case_name;
   string then_name;
+  string then_test;
   string case_root;
   real   period_ns;
   int    seed;
@@ -186,6 +194,11 @@ module flint_det_tb;
   int    switch_limit;
   bit    measure;
   bit    expect_apr_stall;
+  bit    apr_after_q1;
+  int    rail_limit;
+  int    hold_apr_blocks;
+  int    hold_time_block;
+  int    hold_cycles;
 
   task automatic choose_settings();
     narrow_rate      = 0;
@@ -204,6 +217,11 @@ module flint_det_tb;
     switch_limit     = 0;
     measure          = 0;
     expect_apr_stall = 0;
+    apr_after_q1     = 0;
+    rail_limit       = 0;
+    hold_apr_blocks  = 0;
+    hold_time_block  = -1;
+    hold_cycles      = 0;
 
     case (test_name)
       "workload": begin
@@ -246,6 +264,17 @@ module flint_det_tb;
       end
       "ends_even": begin
         time_latency = 0;
+      end
+      "apr_after_q1": begin
+        credit_delay = 0;
+        apr_delay    = 0;
+        apr_after_q1 = 1;
+        rail_limit   = 1024;
+      end
+      "buffers_held": begin
+        hold_apr_blocks = 2;
+        hold_time_block = 2;
+        hold_cycles     = 200;
       end
       "pilots_params", "ends_odd", "no_pilot": begin
       end
@@ -371,6 +400,62 @@ module flint_det_tb;
   bit two_pass     [MAX_BLOCKS];
   int ext_offset   [MAX_BLOCKS];
   int apr_offset   [MAX_BLOCKS];
+  bit no_channel   [MAX_BLOCKS];
+
+  // Headers, and the data and pilot blocks of the spectrum input in order
+  bit is_header    [SPEC_WORDS];
+  int input_end    [MAX_INPUTS];
+  int input_block  [MAX_INPUTS];
+  int input_count;
+
+  // Walks the case's own spectrum stream. A data block whose parameter set
+  // has every tap 0 carries no channel information.
+  task automatic parse_spectrum_in(input string name);
+    int          index;
+    int          block;
+    logic [1:0]  kind;
+    bit          taps_zero;
+
+    for (int i = 0; i < SPEC_WORDS; i++) begin
+      is_header[i] = 0;
+    end
+    index       = 0;
+    block       = 0;
+    input_count = 0;
+    taps_zero   = 0;
+
+    while (index < spec_count) begin
+      is_header[index] = 1;
+      kind = spec_in_mem[index][63:62];
+      case (kind)
+        2'd0, 2'd1: begin
+          if (input_count >= MAX_INPUTS || (kind == 2'd0 && block >= block_count)) begin
+            fail($sformatf("case %s: more blocks in the spectrum input than the summary gives", name));
+          end
+          input_end[input_count]   = index + BEATS;
+          input_block[input_count] = kind == 2'd0 ? block : -1;
+          input_count++;
+          if (kind == 2'd0) begin
+            no_channel[block] = taps_zero;
+            block++;
+          end
+          index += BEATS + 1;
+        end
+        2'd2: begin
+          taps_zero = spec_in_mem[index + 1][47:0] == '0;
+          index += 2;
+        end
+        default: begin
+          index++;
+        end
+      endcase
+    end
+
+    if (index != spec_count || block != block_count) begin
+      fail($sformatf("case %s: spectrum input holds %0d data blocks in %0d beats, summary %0d in %0d",
+                     name, block, index, block_count, spec_count));
+    end
+  endtask
 
   task automatic load_case(input string name);
     string folder;
@@ -420,11 +505,16 @@ module flint_det_tb;
         apr_total != two_pass_count * 2 * BEATS) begin
       fail($sformatf("case %s: summary counts disagree", name));
     end
+
+    parse_spectrum_in(name);
   endtask
 
   task automatic clear_state();
     spec_next      = 0;
     spec_offered   = 0;
+    inputs_received = 0;
+    header_held    = 0;
+    hold_released  = 0;
     out_taken      = 0;
     out_waiting    = 0;
     out_waiting_data = '0;
@@ -440,6 +530,7 @@ module flint_det_tb;
     rail_block     = 0;
     rail_pass      = 0;
     rail_request   = 0;
+    rail_first_cycle = 0;
     blocks_started = 0;
     blocks_done    = 0;
     longest_wait   = 0;
@@ -458,11 +549,13 @@ module flint_det_tb;
       slot_busy[s]       = 0;
       slot_block[s]      = 0;
       slot_rails_done[s] = 0;
+      slot_blocks[s]     = 0;
     end
     for (int b = 0; b < MAX_BLOCKS; b++) begin
       out_block_cycle[b] = 0;
       done_cycle[b]      = 0;
       q1_end_cycle[b]    = 0;
+      q1_done[b]         = 0;
       apr_complete[b][0] = 0;
       apr_complete[b][1] = 0;
     end
@@ -476,6 +569,21 @@ module flint_det_tb;
   // Transform engine: spectrum input
   // ==========================================================================
 
+  // A data block keeps its received buffer until the equalizer has read all
+  // of it, which is after its first output beat. Both buffers are therefore
+  // held while the last two blocks in are data blocks that have not started
+  // to leave. A pilot's buffer is freed at no point seen at the ports, so
+  // a pilot among the two leaves the question open.
+  function automatic bit both_buffers_held();
+    int older;
+
+    if (inputs_received < 2) begin
+      return 0;
+    end
+    older = input_block[inputs_received - 2];
+    return older >= 0 && input_block[inputs_received - 1] >= 0 && out_taken <= older * BEATS;
+  endfunction
+
   task automatic drive_spectrum_in();
     if (!spec_offered && spec_next < spec_count && !chance(spec_gap_pct)) begin
       spec_offered = 1;
@@ -484,6 +592,13 @@ module flint_det_tb;
     xf_spec_in_data  = spec_offered ? spec_in_mem[spec_next] : '0;
 
     if (spec_offered && xf_spec_in_ready) begin
+      if (is_header[spec_next] && both_buffers_held()) begin
+        fail($sformatf("header beat %0d taken (xf_spec_in_ready high) while both received buffers hold data blocks %0d and %0d, neither of which has started to leave",
+                       spec_next, input_block[inputs_received - 2], input_block[inputs_received - 1]));
+      end
+      if (inputs_received < input_count && spec_next == input_end[inputs_received]) begin
+        inputs_received++;
+      end
       spec_next++;
       spec_offered  = 0;
       last_progress = cycle;
@@ -535,6 +650,9 @@ module flint_det_tb;
     if (time_next >= time_count || out_taken < (block + 1) * BEATS) begin
       return 0;
     end
+    if (block == hold_time_block && !hold_released) begin
+      return 0;
+    end
     return cycle >= out_block_cycle[block] + longint'(time_latency);
   endfunction
 
@@ -578,6 +696,7 @@ module flint_det_tb;
                        request ? "two-pass" : "one-pass", two_pass[block] ? "two passes" : "one pass"));
       end
       blocks_started++;
+      slot_blocks[slot]++;
       slot_busy[slot]       = 1;
       slot_block[slot]      = block;
       slot_rails_done[slot] = 0;
@@ -589,9 +708,10 @@ module flint_det_tb;
       rail_pass = slot_rails_done[slot];
     end
 
-    rail_slot    = slot;
-    rail_block   = slot_block[slot];
-    rail_request = request;
+    rail_slot        = slot;
+    rail_block       = slot_block[slot];
+    rail_request     = request;
+    rail_first_cycle = cycle;
 
     // A second pass needs its rail's a priori values complete
     if (rail_pass >= 2 && !apr_complete[rail_block][rail_pass - 2]) begin
@@ -619,6 +739,7 @@ module flint_det_tb;
     end
     if (rail_pass == 1) begin
       q1_end_cycle[block] = cycle;
+      q1_done[block]      = 1;
     end
 
     if (slot_rails_done[slot] == (two_pass[block] ? 4 : 2)) begin
@@ -626,6 +747,37 @@ module flint_det_tb;
       done_cycle[blocks_done] = cycle;
       blocks_done++;
     end
+  endtask
+
+  // A priori value of one bit of one step, as the decoder returned it
+  function automatic int a_priori(input int block, input int pass, input int step, input int bit_index);
+    logic [32:0] word;
+
+    if (pass < 2) begin
+      return 0;
+    end
+    word = apr_mem[apr_offset[block] + (pass - 2) * BEATS + step / 2];
+    return int'($signed(word[16 * (step % 2) + 8 * bit_index +: 8]));
+  endfunction
+
+  // With every tap 0 every branch of a step has the same channel metric, so
+  // the LLR of the step is its own a priori value and the extrinsic is 0,
+  // whatever the samples and the a priori values.
+  task automatic check_no_channel(input logic [41:0] beat);
+    int upper;
+    int lower;
+
+    if (beat[31:0] == '0) begin
+      return;
+    end
+    upper = BEATS + rail_beat;
+    lower = BEATS - 1 - rail_beat;
+    fail($sformatf("extrinsic beat of block %0d rail-pass %0d step pair %0d on a channel with every tap 0: E0 %0d E1 %0d of step %0d (La %0d %0d), E0 %0d E1 %0d of step %0d (La %0d %0d); each must be 0",
+                   rail_block, rail_pass, rail_beat,
+                   $signed(beat[7:0]), $signed(beat[15:8]), upper,
+                   a_priori(rail_block, rail_pass, upper, 0), a_priori(rail_block, rail_pass, upper, 1),
+                   $signed(beat[23:16]), $signed(beat[31:24]), lower,
+                   a_priori(rail_block, rail_pass, lower, 0), a_priori(rail_block, rail_pass, lower, 1)));
   endtask
 
   task automatic take_extrinsic(input logic [41:0] beat);
@@ -640,6 +792,10 @@ module flint_det_tb;
     end else if (int'(beat[40]) != rail_slot) begin
       fail($sformatf("extrinsic beat %0d of a rail of slot %0d carries slot %0d",
                      rail_beat, rail_slot, beat[40]));
+    end
+
+    if (no_channel[rail_block]) begin
+      check_no_channel(beat);
     end
 
     expected = ext_mem[ext_offset[rail_block] + rail_pass * BEATS + rail_beat];
@@ -695,6 +851,22 @@ module flint_det_tb;
     return apr_extra_period > 0 && index % apr_extra_period == apr_extra_period - 1;
   endfunction
 
+  // A decoder whose codeword spans the block may answer its rail I only
+  // once it also has rail Q1, and a held decoder answers nothing of the
+  // first blocks until the bench lets go.
+  function automatic bit request_answerable();
+    int block;
+
+    if (request_head >= request_tail || request_ready[request_head] > cycle) begin
+      return 0;
+    end
+    block = request_block[request_head];
+    if (apr_after_q1 && request_rail[request_head] == 0 && !q1_done[block]) begin
+      return 0;
+    end
+    return hold_released || block >= hold_apr_blocks;
+  endfunction
+
   task automatic serve_a_priori();
     bit send;
     int block;
@@ -702,8 +874,7 @@ module flint_det_tb;
     int rail_beats;
     int base;
 
-    send = request_head < request_tail && request_ready[request_head] <= cycle &&
-           apr_credits > 0 && !chance(apr_gap_pct);
+    send = request_answerable() && apr_credits > 0 && !chance(apr_gap_pct);
     dec_apr_valid = send;
     dec_apr_data  = '0;
 
@@ -901,6 +1072,23 @@ module flint_det_tb;
                      ext_taken, ext_count, apr_sent, apr_count, blocks_done, block_count);
   endfunction
 
+  // The header after two data blocks that wait in the received buffers is
+  // offered for hold_cycles cycles, and then the decoder and the engine let
+  // the held blocks go.
+  task automatic hold_buffers();
+    if (spec_offered && is_header[spec_next] && both_buffers_held()) begin
+      header_held++;
+    end else begin
+      header_held = 0;
+    end
+    if (header_held >= longint'(hold_cycles)) begin
+      hold_released = 1;
+      $display("RESULT test=%s case=%s cycle=%0d header beat %0d not taken in %0d cycles with data blocks %0d and %0d held; blocks released",
+               test_name, case_name, cycle, spec_next, hold_cycles,
+               input_block[inputs_received - 2], input_block[inputs_received - 1]);
+    end
+  endtask
+
   // Every step: check the held output beat, then set each input and count
   // the transfers that the next rising edge completes.
   task automatic step();
@@ -926,6 +1114,19 @@ module flint_det_tb;
     drive_time();
     serve_extrinsics();
     serve_a_priori();
+
+    if (hold_cycles > 0 && !hold_released) begin
+      hold_buffers();
+    end
+
+    // A rail sends one beat per step pair, 512 cycles in all. With credits
+    // back at once nothing stalls it, as a priori waits fall at turnarounds.
+    if (rail_limit > 0 && rail_beat > 0 && cycle - rail_first_cycle > longint'(rail_limit)) begin
+      fail($sformatf("block %0d rail %0s pass %0d of slot %0s stopped: %0d of %0d extrinsic beats %0d cycles after its first, %0d of %0d credits home, %0d a priori rails owed: %s",
+                     rail_block, rail_pass % 2 == 0 ? "I" : "Q", rail_pass / 2 + 1, rail_slot == 0 ? "A" : "B",
+                     rail_beat, BEATS, cycle - rail_first_cycle, ext_credits, EXT_CREDITS,
+                     request_tail - request_head, progress()));
+    end
 
     if (cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("no transfer for %0d cycles: %s", STALL_LIMIT, progress()));
@@ -980,6 +1181,11 @@ module flint_det_tb;
     $display("RESULT test=%s case=%s cycles %0d blocks %0d spec_out %0d ext %0d apr %0d extra apr %0d rate switches %0d longest second-pass wait %0d PASS",
              test_name, name, drained - start, block_count, out_taken, ext_taken, apr_sent, apr_extra_sent,
              switches_done, longest_wait);
+
+    if (apr_after_q1 && (slot_blocks[0] == 0 || slot_blocks[1] == 0)) begin
+      fail($sformatf("the decoder that waits for Q1 saw %0d blocks in slot A and %0d in slot B",
+                     slot_blocks[0], slot_blocks[1]));
+    end
 
     if (expect_apr_stall && longest_wait < 1000) begin
       fail($sformatf("late a priori values did not hold a second pass (longest wait %0d cycles)", longest_wait));
@@ -1039,6 +1245,9 @@ module flint_det_tb;
     if (!$value$plusargs("then=%s", then_name)) begin
       then_name = "";
     end
+    if (!$value$plusargs("then_test=%s", then_test)) begin
+      then_test = "";
+    end
     if (!$value$plusargs("cases=%s", case_root)) begin
       case_root = "tests/cases";
     end
@@ -1050,8 +1259,8 @@ module flint_det_tb;
     rate_sel = narrow_rate;
 
     rate_name = narrow_rate ? "narrow" : "wide";
-    $display("RESULT test=%s case=%s then=%s rate %s clk_wide %0.3f ns", test_name, case_name,
-             then_name, rate_name, period_ns);
+    $display("RESULT test=%s case=%s then=%s then_test=%s rate %s clk_wide %0.3f ns", test_name,
+             case_name, then_name, then_test, rate_name, period_ns);
 
     next_cycle();
     apply_reset();
@@ -1061,7 +1270,13 @@ module flint_det_tb;
     // that counted the credit pulses offered during the reset overruns 16.
     if (then_name != "") begin
       abort_after_ext = 0;
-      if (test_name == "reset_mid") begin
+      if (then_test != "") begin
+        test_name = then_test;
+        choose_settings();
+        if (narrow_rate != rate_sel) begin
+          fail("the chained test must run at the rate of the first");
+        end
+      end else if (test_name == "reset_mid") begin
         credit_delay = 64;
       end
       apply_reset();
