@@ -188,19 +188,23 @@ code of x[n-1] in state p is a(p) = p >> (k-2).
 4.2 Branch metric
 -----------------
 
-Metrics are distances (smaller is better), unsigned, 8 bits. For state p, input u, the tail codes
+Metrics are distances (smaller is better) and unsigned. For state p, input u, the tail codes
 t2 to t5 and the sample r (16 bits) of the step::
 
     y    = 16 * (h0*x(u) + h1*x(a(p)) + h2*x(t2) + h3*x(t3) + h4*x(t4) + h5*x(t5))
     e    = r - y
     ea   = min(255, |e| >> 4)
     bmc  = min(255, (ea*ea) >> sh)
-    bm   = min(255, bmc + ((c0 + c1) >> 1))
+    bm   = bmc + c0 + c1
 
 The metric shift ``sh`` comes from the block's noise variance: sh = min(7, max(0, msb(nv) - 4)),
 where msb(v) is the index of the highest set bit and msb(0) = 0. The a priori cost of bit i is
 c_i = max(La_i, 0) when b_i(u) = 1 and max(-La_i, 0) when b_i(u) = 0, where La_0 and La_1 are the
 step's a priori values (8 bits, signed, positive favours bit 0). In the first pass c_0 = c_1 = 0.
+
+Only the channel part ``bmc`` is capped. The costs are added in full and without a cap, so ``bm``
+has 9 bits and reaches 511 (255 + 128 + 128). The state metrics of sections 4.3 and 4.4 keep 8
+bits, and their path sums reach 766 (10 bits) before the cap at 255.
 
 4.3 Forward recursion
 ---------------------
@@ -241,7 +245,7 @@ For step n the LLR unit forms, for each input code u, ::
 
     L(u) = min over p of (alpha_n(p) + bm_n(p, u) + beta_{n+1}(q(p, u)))
 
-with the forward tails in bm (10 bits, no saturation), and then ::
+with the forward tails in bm. The sum is at most 1,021 (10 bits) and is not saturated. Then ::
 
     L0 = min(L(2), L(3)) - min(L(0), L(1))
     L1 = min(L(1), L(2)) - min(L(0), L(3))
@@ -251,6 +255,11 @@ where La_i = 0 in the first pass. The floor is an arithmetic shift right by two 
 value, so it rounds toward minus infinity (L_i - La_i = -1 gives E_i = -1, and 171 saturates to
 127). The decoder asked for the three-quarter scaling, which holds from release 1.1 on. Release
 1.0 has no scaling and sends sat8(L_i - La_i) in the second pass and sat8(L_i) in the first.
+
+The cost c_i takes one value on every branch with b_i(u) = 0 and another on every branch with
+b_i(u) = 1, and the second less the first is exactly La_i. L_i therefore contains La_i in full,
+whether or not the channel part is capped, and L_i - La_i contains none of it. On a rail without
+channel information (every tap 0) E_0 = E_1 = 0 at every step.
 
 A positive value favours bit 0. The forward LLR unit serves steps 256 to 511 with its own alpha,
 its own branch metrics and beta read from the backward store. The backward LLR unit serves steps

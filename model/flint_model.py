@@ -303,7 +303,7 @@ def apriori_costs(apr):
     la1 = np.asarray(apr[1], dtype=np.int64)[:, None]
     c0 = np.where(BIT0 == 1, np.maximum(la0, 0), np.maximum(-la0, 0))
     c1 = np.where(BIT1 == 1, np.maximum(la1, 0), np.maximum(-la1, 0))
-    return (c0 + c1) >> 1
+    return c0 + c1
 
 
 def branch_metrics(sample, taps, shift, last_code, tails, cost):
@@ -318,7 +318,7 @@ def branch_metrics(sample, taps, shift, last_code, tails, cost):
     error = np.asarray(sample, dtype=np.int64)[..., None, None] - y
     distance = np.minimum(255, np.abs(error) >> 4)
     bmc = np.minimum(255, (distance * distance) >> shift)
-    return np.minimum(255, bmc + np.asarray(cost, dtype=np.int64)[..., None, :])
+    return bmc + np.asarray(cost, dtype=np.int64)[..., None, :]
 
 
 def hard_decisions(r, params, apr=None):

@@ -57,7 +57,7 @@ def reference_pass(r, taps, noise_var, states, apr):
         total = 0
         for value, bit in ((int(apr[0][n]), u >> 1), (int(apr[1][n]), (u >> 1) ^ (u & 1))):
             total += max(value, 0) if bit else max(-value, 0)
-        return total >> 1
+        return total
 
     def metric(n, p, u, tail):
         codes = [(tail >> (2 * i)) & 3 for i in range(4)]
@@ -66,7 +66,7 @@ def reference_pass(r, taps, noise_var, states, apr):
             y += taps[2 + i] * level(codes[i])
         error = int(r[n]) - 16 * y
         distance = min(255, abs(error) // 16)
-        return min(255, min(255, (distance * distance) >> shift) + apriori_cost(n, u))
+        return min(255, (distance * distance) >> shift) + apriori_cost(n, u)
 
     def decision(m):
         if m < 0:
@@ -400,9 +400,11 @@ def test_metric_shift():
 
 def test_apriori_cost():
     apr = (np.full(fm.STEPS, 10), np.full(fm.STEPS, -6))
-    assert list(fm.apriori_costs(apr)[0]) == [3, 0, 5, 8]
+    assert list(fm.apriori_costs(apr)[0]) == [6, 0, 10, 16]
     apr = (np.full(fm.STEPS, -128), np.full(fm.STEPS, -128))
-    assert list(fm.apriori_costs(apr)[5]) == [128, 64, 0, 64]
+    assert list(fm.apriori_costs(apr)[5]) == [256, 128, 0, 128]
+    apr = (np.full(fm.STEPS, 127), np.full(fm.STEPS, -128))
+    assert list(fm.apriori_costs(apr)[9]) == [128, 0, 127, 255]
     assert np.all(fm.apriori_costs(None) == 0)
 
 
@@ -418,8 +420,9 @@ def test_branch_metric_values():
     assert np.array_equal(metrics[0], expected)
     assert list(metrics[0]) == [255, 255, 9, 255]
     metrics = fm.branch_metrics(sample, taps, 2, last, tails, np.array([0, 0, 250, 1]))
-    assert list(metrics[0]) == [255, 255, 255, 255]
+    assert list(metrics[0]) == [255, 255, 259, 256]
     assert fm.branch_metrics(-40000, taps, 7, last, tails, np.zeros(4, dtype=np.int64))[0, 3] == 255
+    assert fm.branch_metrics(-40000, taps, 7, last, tails, np.array([256, 128, 0, 128]))[0, 0] == 511
 
 
 def test_hard_decisions():
@@ -616,6 +619,97 @@ def test_whole_slice_from_beats():
             assert np.all((e0 < 0) == (fm.BIT0[truth] == 1))
             assert np.all((e1 < 0) == (fm.BIT1[truth] == 1))
         assert bit_errors(result.blocks[block].passes[index - 2 * block], truth) == 0
+
+
+# ============================================================================
+# A priori exchange
+# ============================================================================
+
+NOISY_TAPS = (64, 20, -10, 5, 0, 0)
+
+
+def mostly_right_apriori(codes, rng, largest=100, right=0.9):
+    values = []
+    for bits in (fm.BIT0[codes], fm.BIT1[codes]):
+        sign = np.where(rng.random(codes.size) < right, 1 - 2 * bits, 2 * bits - 1)
+        values.append(sign * rng.integers(1, largest + 1, codes.size))
+    return values
+
+
+def no_channel_slice(time_samples, apr_i, apr_q, states):
+    zero = np.zeros(fm.BINS, dtype=np.int64)
+    params = fm.Params((0, 0, 0, 0, 0, 0), 4096, True)
+    words = fm.parameter_packet(params) + [fm.header_word(fm.HEADER_DATA)] + fm.pack_block(zero, zero)
+    time_words = [fm.pack_time(i, q) for i, q in zip(*time_samples)]
+    apr_words = fm.apr_beats(*apr_i) + fm.apr_beats(*apr_q)
+    return fm.run_slice(words, time_words, apr_words, states)
+
+
+def test_rail_without_channel_gives_zero_extrinsic():
+    rng = np.random.default_rng(15)
+    zero = np.zeros(fm.STEPS, dtype=np.int64)
+    magnitude = rng.integers(3000, 32768, (2, fm.STEPS))
+    sign = 1 - 2 * rng.integers(0, 2, (2, fm.STEPS))
+    samples = {"zero": (zero, zero), "random": tuple(256 * sign * magnitude)}
+
+    # Every branch of the random rails has the channel part at its cap
+    shift = fm.metric_shift(4096)
+    last = fm.Trellis(4).last_code
+    for rail in samples["random"]:
+        channel = fm.branch_metrics(fm.round_samples(rail), (0,) * 6, shift, last, np.zeros((fm.STEPS, 4), int),
+                                    np.zeros((fm.STEPS, 4), int))
+        assert np.all(channel == 255)
+
+    for states in (4, 8, 16):
+        for name, time_samples in samples.items():
+            apr_i = [rng.integers(-128, 128, fm.STEPS) for bit in range(2)]
+            apr_q = [rng.integers(-128, 128, fm.STEPS) for bit in range(2)]
+            apr_i[0][[3, 300]] = [126, 127]
+            apr_q[1][[7, 450]] = [-128, 1]
+            result = no_channel_slice(time_samples, apr_i, apr_q, states)
+            for index in (2, 3):
+                e0, e1, tag = fm.unpack_ext_beats(result.ext[index * fm.BEATS:(index + 1) * fm.BEATS])
+                assert tag["request"] == 0
+                assert np.all(e0 == 0) and np.all(e1 == 0), (states, name, index)
+
+
+def test_extrinsic_does_not_hold_own_apriori():
+    # A new magnitude of the step's own a priori value, with its sign kept so
+    # that the backward unit's decisions stay, must leave that step's E alone
+    rng = np.random.default_rng(16)
+    for states, noise_var, sigma in ((8, 4096, 700), (8, 0, 900), (4, 300, 2000), (16, 4096, 700)):
+        codes = rng.integers(0, 4, fm.STEPS)
+        r = np.round(isi_samples(codes, NOISY_TAPS) + sigma * rng.standard_normal(fm.STEPS)).astype(np.int64)
+        apr = [np.asarray(value) for value in mostly_right_apriori(codes, rng, largest=128)]
+        apr = [np.clip(value, -128, 127) for value in apr]
+        params = fm.Params(NOISY_TAPS, noise_var, True)
+        base = fm.rail_pass(r, params, apr, states)
+        for n in (0, 5, 130, 255, 256, 300, 447, 511):
+            for bit in range(2):
+                changed = [value.copy() for value in apr]
+                changed[bit][n] = -128 if apr[bit][n] < 0 else 127
+                if changed[bit][n] == apr[bit][n]:
+                    changed[bit][n] = -1 if apr[bit][n] < 0 else 0
+                result = fm.rail_pass(r, params, changed, states)
+                own = (result.e0, result.e1)[bit]
+                assert own[n] == (base.e0, base.e1)[bit][n], (states, noise_var, n, bit)
+
+
+def test_second_pass_extrinsic_no_worse_on_noisy_rails():
+    rng = np.random.default_rng(17)
+    params = fm.Params(NOISY_TAPS, 4096, True)
+    for states in (4, 8, 16):
+        errors = [0, 0]
+        for block in range(6):
+            codes = rng.integers(0, 4, fm.STEPS)
+            r = np.round(isi_samples(codes, NOISY_TAPS) + 700 * rng.standard_normal(fm.STEPS)).astype(np.int64)
+            apr = mostly_right_apriori(codes, rng)
+            for index, result in enumerate((fm.rail_pass(r, params, None, states),
+                                            fm.rail_pass(r, params, apr, states))):
+                for value, bits in ((result.e0, fm.BIT0[codes]), (result.e1, fm.BIT1[codes])):
+                    errors[index] += int(np.sum(np.where(bits == 1, value >= 0, value <= 0)))
+        assert errors[0] > 0
+        assert errors[1] <= errors[0], (states, errors)
 
 
 # ============================================================================
