@@ -24,7 +24,7 @@ module bcjr_bwd
   output logic                         llr_load,
   output op_t                          llr_op,
   output logic [15:0]                  llr_apriori,
-  output logic [STATES-1:0][3:0][8:0]  llr_metric
+  output logic [STATES-1:0][3:0][9:0]  llr_metric
 );
 
   localparam int ORDER = $clog2(STATES);
@@ -90,8 +90,8 @@ module bcjr_bwd
   slot_ctx_t                  ctx5;
   logic [STATES-1:0][3:0][16:0] square5;
   logic [STATES-1:0][3:0]     big5;
-  logic [3:0][7:0]            cost5;
-  logic [3:0][14:0]           threshold5;
+  logic [3:0][8:0]            cost5;
+  logic [14:0]                threshold5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,9 +124,10 @@ module bcjr_bwd
   end
 
   for (genvar code = 0; code < 4; code++) begin : g_cost
-    assign cost5[code]      = branch_cost(apriori5, 2'(code));
-    assign threshold5[code] = {7'd0, ~cost5[code]} << ctx5.shift;
+    assign cost5[code] = branch_cost(apriori5, 2'(code));
   end
+
+  assign threshold5 = {7'd0, 8'd255} << ctx5.shift;
 
   // ==========================================================================
   // Loop stage one: branch metrics, normalization
@@ -136,8 +137,8 @@ module bcjr_bwd
   logic [15:0]                   apriori6;
   logic [STATES-1:0][3:0][16:0]  square6;
   logic [STATES-1:0][3:0]        big6;
-  logic [3:0][7:0]               cost6;
-  logic [3:0][14:0]              threshold6;
+  logic [3:0][8:0]               cost6;
+  logic [14:0]                   threshold6;
   logic [2:0]                    shift6;
   logic                          advance;
 
@@ -161,7 +162,7 @@ module bcjr_bwd
   assign advance = op6.valid;
 
   logic [STATES-1:0][7:0]        beta;
-  logic [STATES-1:0][3:0][7:0]   metric1;
+  logic [STATES-1:0][3:0][8:0]   metric1;
   logic [7:0]                    beta_min1;
   logic [STATES-1:0][7:0]        beta_norm1;
 
@@ -171,12 +172,11 @@ module bcjr_bwd
       branch_cap u_cap (
         .square    (square6[state][code]),
         .big       (big6[state][code]),
-        .cost      (cost6[code]),
-        .threshold (threshold6[code]),
+        .threshold (threshold6),
         .shift     (shift6),
         .metric    (capped)
       );
-      assign metric1[state][code] = capped + cost6[code];
+      assign metric1[state][code] = {1'b0, capped} + cost6[code];
     end
   end
 
@@ -202,7 +202,7 @@ module bcjr_bwd
 
   op_t                           op7;
   logic [15:0]                   apriori7;
-  logic [STATES-1:0][3:0][7:0]   metric7;
+  logic [STATES-1:0][3:0][8:0]   metric7;
   logic [STATES-1:0][7:0]        beta_norm7;
 
   always_ff @(posedge clk) begin
@@ -221,24 +221,24 @@ module bcjr_bwd
     end
   end
 
-  logic [STATES-1:0][3:0][8:0]   path;
+  logic [STATES-1:0][3:0][9:0]   path;
   logic [STATES-1:0][7:0]        beta_next;
   logic                          restart;
 
   for (genvar state = 0; state < STATES; state++) begin : g_path
-    logic [8:0] best;
+    logic [9:0] best;
 
     for (genvar code = 0; code < 4; code++) begin : g_branch
       localparam int NEXT = (code << (ORDER - 2)) | (state >> 2);
-      assign path[state][code] = {1'b0, metric7[state][code]} + {1'b0, beta_norm7[NEXT]};
+      assign path[state][code] = {1'b0, metric7[state][code]} + {2'd0, beta_norm7[NEXT]};
     end
 
-    min_tree #(.COUNT(4), .WIDTH(9)) u_best (
+    min_tree #(.COUNT(4), .WIDTH(10)) u_best (
       .values  (path[state]),
       .minimum (best)
     );
 
-    assign beta_next[state] = best[8] ? 8'd255 : best[7:0];
+    assign beta_next[state] = (best > 10'd255) ? 8'd255 : best[7:0];
   end
 
   // A new rail-pass starts from zero metrics at step 511

@@ -126,7 +126,7 @@ module bcjr_core
   op_t                          fwd_llr_op;
   logic [15:0]                  fwd_llr_apriori;
   logic [STATES-1:0][3:0][8:0]  fwd_llr_metric;
-  logic [3:0][7:0]              fwd_llr_offset;
+  logic [3:0][8:0]              fwd_llr_offset;
 
   bcjr_fwd #(.STATES(STATES)) u_fwd (
     .clk             (clk),
@@ -155,7 +155,7 @@ module bcjr_core
   logic                         bwd_llr_load;
   op_t                          bwd_llr_op;
   logic [15:0]                  bwd_llr_apriori;
-  logic [STATES-1:0][3:0][8:0]  bwd_llr_metric;
+  logic [STATES-1:0][3:0][9:0]  bwd_llr_metric;
 
   bcjr_bwd #(.STATES(STATES)) u_bwd (
     .clk             (clk),
@@ -260,13 +260,22 @@ module bcjr_core
   logic [7:0]  bwd_ext0;
   logic [7:0]  bwd_ext1;
 
+  // Forward path sums without the cost reach 510, the backward ones 766
+  logic [STATES-1:0][3:0][9:0]  fwd_llr_path;
+
+  for (genvar state = 0; state < STATES; state++) begin : g_fwd_path
+    for (genvar code = 0; code < 4; code++) begin : g_code
+      assign fwd_llr_path[state][code] = {1'b0, fwd_llr_metric[state][code]};
+    end
+  end
+
   bcjr_llr #(.STATES(STATES), .FORWARD(1'b1)) u_fwd_llr (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .load           (fwd_llr_load),
     .op_in          (fwd_llr_op),
     .apriori        (fwd_llr_apriori),
-    .metric         (fwd_llr_metric),
+    .metric         (fwd_llr_path),
     .offset         (fwd_llr_offset),
     .partner_strobe (beta_strobe),
     .partner_data   (beta_rd_data),

@@ -22,7 +22,7 @@ module bcjr_fwd
   output op_t                          llr_op,
   output logic [15:0]                  llr_apriori,
   output logic [STATES-1:0][3:0][8:0]  llr_metric,
-  output logic [3:0][7:0]              llr_offset
+  output logic [3:0][8:0]              llr_offset
 );
 
   localparam int ORDER = $clog2(STATES);
@@ -37,8 +37,8 @@ module bcjr_fwd
   slot_ctx_t               ctx5;
   logic signed [11:0]      coarse5;
   logic [3:0][3:0][13:0]   offset5;
-  logic [3:0][7:0]         cost5;
-  logic [3:0][14:0]        threshold5;
+  logic [3:0][8:0]         cost5;
+  logic [14:0]             threshold5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,9 +66,10 @@ module bcjr_fwd
   end
 
   for (genvar code = 0; code < 4; code++) begin : g_cost
-    assign cost5[code]      = branch_cost(apriori5, 2'(code));
-    assign threshold5[code] = {7'd0, ~cost5[code]} << ctx5.shift;
+    assign cost5[code] = branch_cost(apriori5, 2'(code));
   end
+
+  assign threshold5 = {7'd0, 8'd255} << ctx5.shift;
 
   // ==========================================================================
   // Loop stage one: branch squares, normalization, next tail sums
@@ -78,8 +79,8 @@ module bcjr_fwd
   logic [15:0]             apriori6;
   logic                    low_zero6;
   logic [3:0][3:0][13:0]   offset6;
-  logic [3:0][7:0]         cost6;
-  logic [3:0][14:0]        threshold6;
+  logic [3:0][8:0]         cost6;
+  logic [14:0]             threshold6;
   slot_ctx_t               ctx6;
   logic                    advance;
 
@@ -162,8 +163,8 @@ module bcjr_fwd
   logic [STATES-1:0][7:0]          alpha_norm7;
   logic [STATES-1:0][11:0]         tail_sum_next7;
   logic [STATES-1:0][7:0]          tail7;
-  logic [3:0][7:0]                 cost7;
-  logic [3:0][14:0]                threshold7;
+  logic [3:0][8:0]                 cost7;
+  logic [14:0]                     threshold7;
   logic [2:0]                      shift7;
 
   always_ff @(posedge clk) begin
@@ -200,8 +201,7 @@ module bcjr_fwd
       branch_cap u_cap (
         .square    (square7[state][code]),
         .big       (big7[state][code]),
-        .cost      (cost7[code]),
-        .threshold (threshold7[code]),
+        .threshold (threshold7),
         .shift     (shift7),
         .metric    (metric)
       );
@@ -251,7 +251,7 @@ module bcjr_fwd
       end
     end
 
-    assign total             = {1'b0, best} + {2'd0, cost7[CODE]};
+    assign total             = {1'b0, best} + {1'b0, cost7[CODE]};
     assign alpha_next[state] = (total > 10'd255) ? 8'd255 : total[7:0];
   end
 

@@ -13,8 +13,8 @@ module bcjr_llr
   input  logic                         load,
   input  op_t                          op_in,
   input  logic [15:0]                  apriori,
-  input  logic [STATES-1:0][3:0][8:0]  metric,
-  input  logic [3:0][7:0]              offset,
+  input  logic [STATES-1:0][3:0][9:0]  metric,
+  input  logic [3:0][8:0]              offset,
   input  logic                         partner_strobe,
   input  logic [STATES*8-1:0]          partner_data,
   output logic                         valid,
@@ -33,8 +33,8 @@ module bcjr_llr
   logic                          valid0;
   op_t                           op0;
   logic [15:0]                   apriori0;
-  logic [STATES-1:0][3:0][8:0]   metric0;
-  logic [3:0][7:0]               offset0;
+  logic [STATES-1:0][3:0][9:0]   metric0;
+  logic [3:0][8:0]               offset0;
   logic [STATES-1:0][7:0]        partner_hold;
   logic [STATES-1:0][7:0]        partner0;
 
@@ -75,7 +75,7 @@ module bcjr_llr
     for (genvar state = 0; state < STATES; state++) begin : g_state
       localparam int NEXT    = (code << (ORDER - 2)) | (state >> 2);
       localparam int PARTNER = FORWARD ? NEXT : state;
-      assign sum1[code][state] = {1'b0, metric0[state][code]} + {2'd0, partner0[PARTNER]};
+      assign sum1[code][state] = metric0[state][code] + {2'd0, partner0[PARTNER]};
     end
 
     // Reduce to four values, or to fewer for four states
@@ -99,7 +99,7 @@ module bcjr_llr
   logic                          valid1;
   op_t                           op1;
   logic [15:0]                   apriori1;
-  logic [3:0][7:0]               offset1;
+  logic [3:0][8:0]               offset1;
   logic [3:0][3:0][9:0]          part1_q;
 
   always_ff @(posedge clk) begin
@@ -138,7 +138,7 @@ module bcjr_llr
         .minimum (best)
       );
     end
-    assign code_metric2[code] = {1'b0, best} + {3'd0, offset1[code]};
+    assign code_metric2[code] = {1'b0, best} + {2'd0, offset1[code]};
   end
 
   // Bit 0 is 1 for codes 2 and 3; bit 1 is 1 for codes 1 and 2

@@ -38,13 +38,12 @@ package bcjr_pkg;
     endcase
   endfunction
 
-  // A priori cost of input code u, halved
-  function automatic logic [7:0] branch_cost(input logic [15:0] apriori, input logic [1:0] code);
+  // A priori cost of input code u
+  function automatic logic [8:0] branch_cost(input logic [15:0] apriori, input logic [1:0] code);
     logic signed [8:0] la0;
     logic signed [8:0] la1;
     logic        [8:0] cost0;
     logic        [8:0] cost1;
-    logic        [8:0] total;
     la0 = {apriori[7], apriori[7:0]};
     la1 = {apriori[15], apriori[15:8]};
     if (code[1]) begin
@@ -57,8 +56,7 @@ package bcjr_pkg;
     end else begin
       cost1 = la1[8] ? -la1 : 9'd0;
     end
-    total = cost0 + cost1;
-    branch_cost = total[8:1];
+    branch_cost = cost0 + cost1;
   endfunction
 
 endpackage

@@ -27,6 +27,8 @@ TAP_SETS = [
 
 NOISE_SETS = [0, 255, 256, 600, 1023, 4096, 20000, 65535]
 
+NO_CHANNEL = (0, 0, 0, 0, 0, 0)
+
 
 def rail_samples(rng, taps, noise):
     codes = rng.integers(0, 4, model.STEPS + 5)
@@ -36,6 +38,13 @@ def rail_samples(rng, taps, noise):
         clean[n] = 16 * sum(taps[k] * levels[n + 5 - k] for k in range(6))
     samples = clean + np.round(rng.normal(0.0, noise, model.STEPS)).astype(np.int64)
     return model.sat16(samples), codes[5:]
+
+
+def silent_samples(rng, style):
+    if style == "zero":
+        return np.zeros(model.STEPS, dtype=np.int64)
+    sign = 1 - 2 * rng.integers(0, 2, model.STEPS)
+    return sign * rng.integers(3000, 32768, model.STEPS)
 
 
 def apriori(rng, codes, style):
@@ -66,6 +75,7 @@ def main():
     parser.add_argument("--passes", default="random", help="random, 1, 2 or a string of 1 and 2")
     parser.add_argument("--noise", type=float, default=300.0)
     parser.add_argument("--apriori", default="normal")
+    parser.add_argument("--channel", default="taps", help="taps, or zero or capped samples with every tap 0")
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(arguments.seed)
@@ -84,10 +94,16 @@ def main():
             two_pass = arguments.passes == "2"
         else:
             two_pass = arguments.passes[index % len(arguments.passes)] == "2"
+        if arguments.channel != "taps":
+            taps = NO_CHANNEL
+            noise_var = 4096
         params = model.Params(tuple(int(t) for t in taps), noise_var, two_pass)
 
         r_i, codes_i = rail_samples(rng, taps, arguments.noise)
         r_q, codes_q = rail_samples(rng, taps, arguments.noise)
+        if arguments.channel != "taps":
+            r_i = silent_samples(rng, arguments.channel)
+            r_q = silent_samples(rng, arguments.channel)
         apr_i = apr_q = None
         if two_pass:
             apr_i = apriori(rng, codes_i, arguments.apriori)

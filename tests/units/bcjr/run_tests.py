@@ -27,6 +27,7 @@ RTL = ["flint_pkg", "bcjr_pkg", "branch_square", "branch_cap", "min_tree", "bcjr
 def build(bench, states, rtl=None):
     rtl = pathlib.Path(rtl) if rtl else ROOT / "rtl"
     out = BUILD / f"obj_{bench}_{states}"
+    BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", "3", "--top-module", bench, f"-GSTATES={states}", "-Mdir", str(out), "-o", bench]
     command += [str(rtl / f"{name}.sv") for name in RTL]
@@ -61,6 +62,23 @@ def passed(text):
 def record(name, ok, detail=""):
     results.append(ok)
     print(f"{'PASS' if ok else 'FAIL'}  {name}  {detail}".rstrip())
+
+
+def silent_second_passes(case):
+    lines = (case / "ext.hex").read_text().splitlines()
+    beats = [int(line, 16) for line in lines if not line.startswith("//")]
+    second = [beat for index, beat in enumerate(beats) if index % 1024 >= 512]
+    return len(second) > 0 and all(beat & 0xFFFFFFFF == 0 for beat in second)
+
+
+def no_channel(binary, states):
+    # With every tap 0 the model's second-pass extrinsics are all 0, and the RTL must match them
+    for channel in ("zero", "capped"):
+        case = generate("gen_detector.py", f"core_{states}_{channel}", "--blocks", "3", "--seed", str(20 + states),
+                        "--states", str(states), "--passes", "2", "--apriori", "extreme", "--channel", channel)
+        text, figures = run(binary, f"+dir={case}", "+credit_delay=20")
+        record(f"core states={states} no channel, {channel} samples", silent_second_passes(case) and passed(text),
+               f"beats {figures.get('beats')}")
 
 
 def corrupt(case, file_name, line):
@@ -101,6 +119,7 @@ def main():
         record(f"core both slots {' '.join(plusargs) or 'free flow'}", passed(text), f"beats {figures.get('beats')}")
     text, _ = run(binary, f"+dir={corrupt(case, 'ext.hex', 2000)}")
     record("core sees a wrong extrinsic", "RESULT FAIL" in text)
+    no_channel(binary, 8)
 
     case = generate("gen_detector.py", "core_extreme", "--blocks", "4", "--seed", "6", "--passes", "2",
                     "--apriori", "extreme", "--noise", "3000")
@@ -124,6 +143,7 @@ def main():
                         "--states", str(states))
         text, figures = run(binary, f"+dir={case}", "+credit_delay=20")
         record(f"core states={states}", passed(text), f"beats {figures.get('beats')}")
+        no_channel(binary, states)
 
     # Store sharing: without the write lag the assertion must fire
     scratch = BUILD / "rtl_unlag"
