@@ -156,6 +156,7 @@ module bcjr_fwd
   // ==========================================================================
 
   op_t                             op7;
+  logic                            entered7;
   logic [15:0]                     apriori7;
   logic [STATES-1:0][3:0][16:0]    square7;
   logic [STATES-1:0][3:0]          big7;
@@ -171,6 +172,14 @@ module bcjr_fwd
       op7 <= '0;
     end else if (advance) begin
       op7 <= op6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entered7 <= 1'b0;
+    end else begin
+      entered7 <= advance;
     end
   end
 
@@ -269,10 +278,12 @@ module bcjr_fwd
   end
 
   // ==========================================================================
-  // LLR inputs of the step leaving stage two
+  // LLR inputs of the step in stage two
   // ==========================================================================
 
-  assign llr_load    = advance & op7.valid & op7.busy & op7.second;
+  // Load in the step's first cycle here, not when the next step arrives,
+  // because the last step of a half-period must leave during the turnaround
+  assign llr_load    = entered7 & op7.valid & op7.busy & op7.second;
   assign llr_op      = op7;
   assign llr_apriori = apriori7;
   assign llr_metric  = path;
