@@ -137,3 +137,21 @@ built     = "$build/views/flint_det_*.sdc"
 [[rebuilt]]
 committed = "views/flint_det_*_*.lib"
 built     = "$build/views/flint_det_*_*.lib"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Each patch restores one unit as it was before a mend; the bench test
+# written for that defect must fail on it
+[[fault]]
+patch = "tests/faults/stage_two_waits.patch"
+fails = "bench:run/test=ends_even,case=ends_even,then=ends_odd,then_test=apr_after_q1"
+
+[[fault]]
+patch = "tests/faults/half_apriori_metric.patch"
+fails = "bench:run/test=ends_odd,case=ends_odd,then=no_channel"
+
+[[fault]]
+patch = "tests/faults/header_admission.patch"
+fails = "bench:run/test=pilots_params,case=pilots_params,then=buffers_held,then_test=buffers_held"
