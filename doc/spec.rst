@@ -638,8 +638,8 @@ every item.
 
 The slice is one flat block. Its outline, macro rows, pins and clock entry are laid out by
 ``flow/floorplan.tcl`` and its power grid by ``flow/pdn.tcl``, both of which find the macros,
-ports and clock cells by query. The figures below are those of the frozen netlist at 4 trellis
-states (section 10.9), with 79,986 standard cells and 16 macros.
+ports and clock cells by query. The figures below are those of the netlist at 4 trellis states,
+with 80,690 standard cells and 16 macros (section 10.9).
 
 10.1 Outline
 ------------
@@ -651,17 +651,18 @@ netlist are listed below.
 ==========================  ============
 Item                        Area (um2)
 ==========================  ============
-Standard cells              9,712.5
+Standard cells              9,767.9
 Macros (16)                 6,731.5
-Cells and macros            16,444.0
-Core for 53%                31,026.4
+Cells and macros            16,499.4
+Core for 53%                31,130.9
 ==========================  ============
 
 The core sits inside the die by 2.16 um on every side, which is eight rows and the grid that the
 rows and the M4 tracks share. For a die height H the core is (1.5 H - 4.32) x (H - 4.32) um, which
-reaches the target at H = 147.42 um. The height is taken in steps of 0.54 um (two rows), so that
-the width 1.5 H is a whole number of 0.054 um sites. Of the two nearest heights, 146.88 um would give
-53.40% and 147.42 um gives 53.00%, so the larger one is used. The outline is listed below.
+reaches the target at H = 147.66 um. The height is taken in steps of 0.54 um (two rows), so that
+the width 1.5 H is a whole number of 0.054 um sites. Of the two nearest heights, 147.42 um gives
+53.18% and 147.96 um would give 52.78%, and the stage takes the one whose core is nearer the target,
+147.42 um. The outline is listed below.
 
 ==========================  =====================  =========================
 Dimension                   Die                    Core
@@ -669,7 +670,7 @@ Dimension                   Die                    Core
 Width x height (um)         221.13 x 147.42        216.81 x 143.10
 Area (um2)                  32,599.0               31,025.5
 Rows                                               530 rows of 4,015 sites
-Starting utilization                               53.00%
+Starting utilization                               53.18%
 ==========================  =====================  =========================
 
 The floorplan check holds the starting utilization to 53% within half a point.
@@ -877,17 +878,20 @@ sign-off run on the routed database judges every port.
 10.9 RTL Freeze
 ---------------
 
-The RTL is frozen as of commit 8330c26, the last to change ``rtl/``: 4 trellis states, 16 macros, and
-79,986 standard cells after synthesis (``make synth``). The frozen netlist gives the outline below,
-at 53% starting utilization in a 3:2 rectangle (section 10.1).
+The RTL was frozen as of commit 8330c26: 4 trellis states, 16 macros, and 79,986 standard cells
+after synthesis (``make synth``). The frozen netlist set the outline below, at 53.00% starting
+utilization in a 3:2 rectangle (section 10.1), and the outline, macro rows and pins have stayed
+as they were since.
 
 ==========================  =====================  =========================
 Item                        Die                    Core
 ==========================  =====================  =========================
 Width x height (um)         221.13 x 147.42        216.81 x 143.10
 Area (um2)                  32,599.0               31,025.5
-Starting utilization                               53.00%
 ==========================  =====================  =========================
 
 After the freeze, a change to the RTL needs a reason from a report, a review or a failing test,
-named in its commit message.
+named in its commit message. The RTL changed after the freeze for failing tests and for the
+removal of an unused module, each change named in its commit message. The current RTL gives
+80,690 standard cells after synthesis and 53.18% starting utilization in the same outline, which
+the floorplan check holds to 53% within half a point.
