@@ -74,16 +74,16 @@ proc extract_to {spef} {
     }
 }
 
-# Constraints first, then parasitics, since a set_load on the ports after
-# parasitics crashes the timer
+# Parasitics before the constraints, so that the port budgets take their
+# reference register on the extracted wires, as sign-off does
 proc open_mode {name mode spef {free_scan_enable 0}} {
     open_corners $name
     set_parasitics
-    set ::clock_tree_built 1
-    read_mode_constraints $mode $free_scan_enable
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
+    set ::clock_tree_built 1
+    read_mode_constraints $mode $free_scan_enable
 }
 
 proc check_placement_legal {} {

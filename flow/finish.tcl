@@ -128,13 +128,13 @@ set mode $::env(MODE)
 open_corners final
 set_parasitics
 
-# The constraints come before the parasitics, because a set_load on the
-# ports after them crashes the timer
-set ::clock_tree_built 1
-read_mode_constraints $mode
+# Parasitics before the constraints, so that the port budgets take their
+# reference register on the extracted wires, as sign-off does
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_mode_constraints $mode
 
 set report $build_dir/final_$mode.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report

@@ -485,14 +485,22 @@ exit
 # ============================================================================
 
 # The mode's constraints are written as the timer read them on the final
-# database, with both corners loaded as in the final reports, so the port
-# budgets carry the reference register that the tree gives.
+# database, with both corners and the extracted wires loaded as in the
+# final reports, so the port budgets carry the reference register that
+# sign-off takes.
 set mode $::env(MODE)
 define_corners SS FF
 foreach corner {SS FF} {
     read_corner_views $corner $corner
 }
 read_db $database
+if {![file readable $parasitics]} {
+    error "no parasitics $parasitics"
+}
+set_parasitics
+foreach corner {SS FF} {
+    read_spef -corner $corner $parasitics
+}
 set ::clock_tree_built 1
 read_mode_constraints $mode
 file delete $views_dir/${design}_$mode.sdc
