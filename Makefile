@@ -104,7 +104,7 @@ include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/flint_det.toml
 
-.PHONY: model-tests clock-tests system-tests scan-tests mutant-checks ci ci-function ci-layout signoff
+.PHONY: model-tests clock-tests system-tests states-tests scan-tests mutant-checks ci ci-function ci-layout signoff
 
 model-tests:
 	python3 model/test_model.py
@@ -114,6 +114,10 @@ clock-tests:
 
 system-tests:
 	python3 tests/system/run_system_tests.py
+
+# The bench's runs at 8 and 16 trellis states, on cases the model writes
+states-tests:
+	python3 tests/states/run_states.py
 
 # The equivalence proof of mutant 17, the schedule proofs and checks behind
 # mutants 8 and 92, each with its planted failures
@@ -133,7 +137,7 @@ scan-tests: detail_place
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: model-tests clock-tests system-tests mutant-checks
+ci-function: model-tests clock-tests system-tests states-tests mutant-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-layout: ci-place scan-tests
