@@ -37,6 +37,10 @@ $(eval $(call stage,eco_wide,eco_extract,flow/eco.tcl $(BACKEND_COMMON),wide,$(B
 $(eval $(call stage,eco_narrow,eco_wide,flow/eco.tcl $(BACKEND_COMMON),narrow,$(BUILD_DIR)/8_eco_narrow.odb,PASS=narrow $(OPENROAD) flow/eco.tcl))
 $(eval $(call stage,eco,eco_narrow,flow/eco.tcl $(BACKEND_COMMON),route,$(BUILD_DIR)/8_eco.odb,PASS=route $(OPENROAD) flow/eco.tcl))
 
+# Threshold swaps on the setup misses that the reroute leaves, on the
+# routed wires
+$(eval $(call stage,eco_swap,eco,flow/eco_swap.tcl $(BACKEND_COMMON),swap,$(BUILD_DIR)/8_eco_swap.odb,$(OPENROAD) flow/eco_swap.tcl))
+
 # $(1) mode
 define eco_timing
 $(eval $(call stage,timing-eco-$(1),eco,flow/eco.tcl $(BACKEND_COMMON),check $(1),$(BUILD_DIR)/8_eco_$(1).json,PASS=check MODE=$(1) $(OPENROAD) flow/eco.tcl))
@@ -47,7 +51,7 @@ $(foreach mode,$(MODES),$(eval $(call eco_timing,$(mode))))
 # Final views and reports
 # ============================================================================
 
-$(eval $(call stage,finish,eco,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
+$(eval $(call stage,finish,eco_swap,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
 
 # $(1) mode
 define final_timing
