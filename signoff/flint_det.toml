@@ -109,6 +109,14 @@ scheme = "other"
 from   = ["u_clock_switch.u_test_mux.u_closing_b.u_flop", "u_clock_switch.u_test_mux.u_sync_b.u_second"]
 reason = "busy state of the test mux's clk_scan side into the functional side's two-flop synchronizer"
 
+# Shift leaves scan_en free, so the scan side's synchronizer is timed from
+# its data input too
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_switch.u_test_mux.u_closing_a.u_flop", "u_clock_switch.u_test_mux.u_sync_a.u_second"]
+to     = ["u_clock_switch.u_test_mux.u_sync_b.u_first"]
+reason = "busy state of the test mux's functional side into the clk_scan side's two-flop synchronizer"
+
 # rst_n clears the reset synchronizers of the four domains, the functional
 # side of the test mux and the rate_now load directly (spec 9.5)
 [[crossing]]
