@@ -41,6 +41,10 @@ $(eval $(call stage,eco,eco_narrow,flow/eco.tcl $(BACKEND_COMMON),route,$(BUILD_
 # routed wires
 $(eval $(call stage,eco_swap,eco,flow/eco_swap.tcl $(BACKEND_COMMON),swap,$(BUILD_DIR)/8_eco_swap.odb,$(OPENROAD) flow/eco_swap.tcl))
 
+# Load split of the nets over the slew limit on the routed wires, and a
+# reroute of the nets it changes
+$(eval $(call stage,eco_split,eco_swap,flow/eco_split.tcl $(BACKEND_COMMON),split,$(BUILD_DIR)/8_eco_split.odb,$(OPENROAD) flow/eco_split.tcl))
+
 # $(1) mode
 define eco_timing
 $(eval $(call stage,timing-eco-$(1),eco,flow/eco.tcl $(BACKEND_COMMON),check $(1),$(BUILD_DIR)/8_eco_$(1).json,PASS=check MODE=$(1) $(OPENROAD) flow/eco.tcl))
@@ -51,7 +55,7 @@ $(foreach mode,$(MODES),$(eval $(call eco_timing,$(mode))))
 # Final views and reports
 # ============================================================================
 
-$(eval $(call stage,finish,eco_swap,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
+$(eval $(call stage,finish,eco_split,flow/finish.tcl $(BACKEND_COMMON),write,$(BUILD_DIR)/final.gds,PASS=write $(OPENROAD) flow/finish.tcl))
 
 # $(1) mode
 define final_timing

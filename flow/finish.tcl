@@ -30,7 +30,7 @@ proc open_corners {name} {
 
 if {$pass eq "write"} {
 
-open_corners 8_eco_swap
+open_corners 8_eco_split
 set block [ord::get_db_block]
 
 # ============================================================================
