@@ -84,3 +84,9 @@ fixed-clock-1,2026-12-24,34c89c0,scale final shift SS/FF,1018.8,0.0,10.1,0,0,796
 eco-scale-fixed,2026-12-24,726ee76,scale final wide SS/FF,27.3,0.0,10.1,0,0,79685,10344.5
 eco-scale-fixed,2026-12-24,726ee76,scale final narrow SS/FF,363.0,0.0,10.1,0,0,79685,10344.5
 eco-scale-fixed,2026-12-24,726ee76,scale final shift SS/FF,1018.8,0.0,10.1,0,0,79685,10344.5
+route-eighth,2026-12-25,a3901b9,6_detail_place wide,24.2,,30.9,,,,
+route-eighth,2026-12-25,a3901b9,8_global_route wide SS/FF,8.7,0.0,6.1,0,,,
+route-eighth,2026-12-25,854ba6e,8_eco wide SS/FF,-24.7,-35.0,8.2,0,0,,
+route-eighth,2026-12-25,c672aeb,final wide SS/FF,32.2,0.0,8.4,0,0,79936,10349.8
+route-eighth,2026-12-25,c672aeb,final narrow SS/FF,376.2,0.0,8.4,0,0,79936,10349.8
+route-eighth,2026-12-25,c672aeb,final shift SS/FF,1020.9,0.0,8.4,0,0,79936,10349.8
