@@ -9,8 +9,8 @@ Flint-DET Integration Notes
 Flint-DET is delivered to the modem top as a hard block, ``flint_det``, of 221.13 x 147.42 um in
 ASAP7. The top places it sixteen times and times it in the ``wide``, ``narrow`` and ``shift``
 modes. Every view is written from the final routed database, the one that sign-off judges in all
-three modes. Figures are those of run route-sixth (flow of commit 614be9b) and its passing
-sign-off run, unless another run is named. The outline, macro rows, pin placement and grid are
+three modes. Figures are those of run route-eighth (flow of commit c672aeb) and its sign-off
+run, unless another run is named. The outline, macro rows, pin placement and grid are
 given in the Flint-DET Slice Specification, section 10.
 
 1. Hand-off Views
@@ -62,12 +62,12 @@ The abstract, the pin list, the three SDC files and the twelve models are commit
 and sign-off's ``rebuilt`` check compares them with the ones that ``make views`` writes.
 
 Every mode can also be timed flat, from ``flint_det.v``, ``flint_det.spef`` and the mode's SDC file.
-Inside the slice, hold at FF is repaired to 8 ps in every mode (8.1 ps in route-sixth), because flat
-timing at a top can read internal hold a few picoseconds worse than the slice alone. The scan
-inputs are the exception. In route-seventh sign-off reads +3.8 ps of hold at FF from ``scan_in[9]``,
-because the flow took the port budgets' reference register on unextracted wires and saw +11.2 ps
-there, so the top must hold the scan inputs' early arrival to the budget exactly. The top should
-time the slice's internal paths flat at least once before tape-out.
+Inside the slice and at its inputs, hold at FF is repaired to 8 ps in every mode, because flat
+timing at a top can read internal hold a few picoseconds worse than the slice alone. The flow reads
+the extracted parasitics before the constraints, so the port budgets count from the mean arrival
+on the extracted wires, as sign-off's do, and sign-off reads +8.4 ps of hold at FF, on
+``xf_spec_in_data[24]``. The top should time the slice's internal paths flat at least once before
+tape-out.
 
 2. Placement
 ============
@@ -77,11 +77,11 @@ The sixteen instances cover 0.522 mm2 before channels. Pin positions, straps and
 given below in the block's own coordinates and turn with the instance. Any orientation keeps the
 views valid.
 
-The abstract of route-sixth blocks M1 to M8 and the threshold implant layers (``LVTN``, ``LVTP``,
-``RVTN``, ``RVTP``, ``SLVTN`` and ``SLVTP``) from x = 0 to 221.13 um and y = 0 to 147.011 um. M9 is
+The abstract blocks M1 to M8 and the threshold implant layers (``LVTN``, ``LVTP``,
+``RVTN``, ``RVTP``, ``SLVTN`` and ``SLVTP``) from x = 0 to 221.13 um and y = 0 to 146.849 um. M9 is
 left open, because it holds the block's supply straps, which are its VDD and VSS pins (section 6).
 The top therefore routes no signal across the block below M9, and its M8 straps stop at the outline.
-The blockage ends 0.409 um below the north edge, at the top of the block's highest wire, because the
+The blockage ends 0.571 um below the north edge, at the top of the block's highest wire, because the
 abstract writer takes the extent of the block's own shapes. The block has no shape in that strip.
 The top can add a routing blockage over it to keep its wires out of the outline.
 
@@ -168,7 +168,7 @@ Chain  scan_in order  scan_in x (um)  scan_out order  scan_out x (um)
 15     38             195.372         39              197.772
 =====  =============  ==============  ==============  ===============
 
-The tables were checked against ``flint_det.pins.csv`` of route-sixth, which ``make views`` writes
+The tables were checked against ``flint_det.pins.csv`` of route-eighth, which ``make views`` writes
 from the database, where the pins are fixed at the floorplan stage. ``scan_out[7]`` stands between
 ``rst_n`` and ``rate_sel``, inside the group of clock entry pins.
 
@@ -196,28 +196,28 @@ Pin             Source and requirement
 The clocks enter at the middle of the south edge, where the rate mux, the test mux and their
 synchronizers are fixed in the clock entry gap just above the pins. ``clk_wide`` and
 ``clk_narrow`` stand on either side of the die's centre line (x = 110.565 um), and inside the
-slice their branches reach the rate mux within 0.5 ps of each other (``scripts/clock_targets.tcl``
-on route-sixth). The top routes the clocks to the pins from the south.
+slice their branches reach the rate mux within 0.8 ps of each other
+(``scripts/clock_targets.tcl``). The top routes the clocks to the pins from the south.
 
 The port budgets count from the mean clock arrival at the slice's port registers. The top's tree
 must therefore clock the neighbours' port registers at the arrival of the source clock at the
-slice's pin plus that mean. The mean arrivals at the 362 port registers, as sign-off's ``clocks``
-check gave them, are listed below.
+slice's pin plus that mean. The mean arrivals at the 317 port registers, as sign-off's
+``clocks`` check gave them, are listed below.
 
 ==========  ==========================  =========  =========  =========
 Mode        Source pin                  SS (ps)    TT (ps)    FF (ps)
 ==========  ==========================  =========  =========  =========
-wide        ``clk_wide``                295.7      229.5      195.2
-narrow      ``clk_narrow``              293.3      227.8      193.8
-shift       ``clk_scan``                251.0      196.9      169.2
+wide        ``clk_wide``                295.6      229.5      195.2
+narrow      ``clk_narrow``              292.9      227.5      193.6
+shift       ``clk_scan``                249.6      195.9      168.4
 ==========  ==========================  =========  =========  =========
 
 One tree inside the slice serves both rates, so the top must match ``clk_wide`` and
 ``clk_narrow`` each in its own mode, from its source to the sixteen slice pins and to the
 neighbours' port registers. An error on one of them costs the port budgets of that mode only. A
 tool that balances on the model's clock tree path should be given the mean above. In the wide
-model of route-sixth the ``clk_wide`` pin carries a minimum path of 24.9 ps and a maximum of
-319.1 ps for a rising edge at SS, and neither is the mean.
+model at SS the ``clk_wide`` pin carries a minimum path of 32.2 ps and a maximum of
+308.8 ps for a rising edge, and neither is the mean.
 
 5. Neighbour Rules
 ==================
@@ -264,7 +264,7 @@ The static drop of the slice is judged with the block fed at 15 points a rail on
 every eighth strap, at crossings of same-rail M8 and M9 straps: VDD at x = 8.86 + 43.2 i um,
 y = 30.46, 73.66 and 116.86 um, and VSS at x = 27.76 + 43.2 i um, y = 27.76, 70.96 and 114.16 um,
 with i = 0 to 4. The top's grid must feed the block at least at those points. Each slice draws
-134 mA from each rail on the workload at SS (84.3 mW at 0.63 V, section 7).
+134 mA from each rail on the workload at SS (84.4 mW at 0.63 V, section 7).
 
 7. IR-Drop Share
 ================
@@ -273,19 +273,19 @@ Static IR drop adds up over the levels, so the top and the slice share it. The s
 each rail (18.9 mV at 0.63 V), measured from the feed points of section 6 to every cell and macro.
 The drop of the top's own grid and bumps down to those points is the top's budget, on top of that.
 
-The sign-off run of route-sixth took the power of the workload in the wide mode at SS, with
+The sign-off run took the power of the workload in the wide mode at SS, with
 extracted parasitics. For every macro it took both the Liberty power of the macro on the workload
 and the specification's 1.5 mW at 800 MHz, which ``power.macro_mw`` in
-``signoff/flint_det.limits.toml`` adds to each instance. Each macro therefore drew 3.78 to 3.80 mW
+``signoff/flint_det.limits.toml`` adds to each instance. Each macro therefore drew 3.78 to 3.81 mW
 in the IR analysis. The power is listed below.
 
 ==========================================  ============
 Part                                        Power (mW)
 ==========================================  ============
-Standard cells, Liberty                     23.65
-Macros, Liberty (2.28 to 2.30 each)         36.61
+Standard cells, Liberty                     23.75
+Macros, Liberty (2.28 to 2.31 each)         36.62
 Macros, 1.5 mW each (16)                    24.00
-Total                                       84.26
+Total                                       84.36
 ==========================================  ============
 
 With ideal supplies at the feed points of section 6 the run read the drop listed below.
@@ -293,7 +293,7 @@ With ideal supplies at the feed points of section 6 the run read the drop listed
 =====  ==========  ==========  ==========================================================
 Rail   Drop (%)    Drop (mV)   Worst point
 =====  ==========  ==========  ==========================================================
-VDD    2.02        12.7        ``u_eq_store.bank[3]`` macro, (112.688, 133.920) um
+VDD    2.01        12.7        ``u_eq_store.bank[3]`` macro, (112.688, 133.920) um
 VSS    2.10        13.2        ``u_eq_store.bank[1]`` macro, (95.948, 133.536) um
 =====  ==========  ==========  ==========================================================
 
@@ -315,42 +315,35 @@ The figures below rest on models rather than on measurement, and are estimates.
 ``make check-views`` reads the views back. The abstract and the twelve models hold the 300 ports
 of the pin list, and each mode's SDC reads without a warning and gives the final reports' worst
 setup and hold at both corners to 0.1 ps. ``make compare-models`` timed every model and the
-netlist with its SPEF at a top of one instance: every port group lay within 1.5 ps, against a
-tolerance of 3 ps (runs/model-compare.rst). No top-level router has read the abstract, and the
+netlist with its SPEF at a top of one instance, against a tolerance of 3 ps
+(runs/model-compare.rst). Every port group lay within 1.8 ps except the setup of the ``xf_``
+inputs at SS, where the models read 4.0 ps less slack than the netlist in every mode, which errs on
+the safe side. No top-level router has read the abstract, and the
 models have not been compared with flat timing of sixteen instances.
 
-9. Changes from Release 1.0 to 1.1
+9. Changes from Release 1.1 to 1.2
 ==================================
 
-Release 1.1 changes the function of the extrinsic outputs only (Flint-DET Slice Specification,
-section 4.5). Ports, pin order, outline, abstract and clock tree are those of release 1.0, so the
-top keeps its placement, pin access and clock balancing. The views that the top replaces are
-listed below.
+Release 1.2 is a new layout of the slice on the outline, macro rows, pins and power grid of
+release 1.1. It changes the function at two ports and the timing of one pin, as listed below.
 
-=========================  ===================================================================
-View                       Change in 1.1
-=========================  ===================================================================
-``flint_det.lef``          None (byte for byte that of 1.0)
-``flint_det.pins.csv``     None (byte for byte that of 1.0)
-``flint_det.gds``          New, from the ECO database
-``flint_det.v``, ``.spef`` New, from the ECO database
-``flint_det_MODE.sdc``     Port budgets referred to ``u_bcjr_core.u_ctrl.ctx[214]_reg/CLK``,
-                           the register nearest the mean clock arrival on the extracted wires of
-                           the ECO database, in place of ``u_bcjr_core.u_apr_rx.beat[0]_reg/CLK``
-``flint_det_MODE_CORNER``  New, written from the ECO database in the same way as 1.0's
-``.lib``
-=========================  ===================================================================
+==========================  ===================================================================
+Port or pin                 Change in 1.2
+==========================  ===================================================================
+``dec_ext``                 Second-pass extrinsic values carry none of their step's own a priori
+                            value (Flint-DET Slice Specification, sections 4.2 and 4.5), and the
+                            last step of a rail leaves while both slots wait at a turnaround
+                            for a priori values (section 5.3)
+``xf_spec_in_ready``        Low ahead of every header beat while both received buffers are held
+                            (Flint-DET Interface Specification, section 3)
+``scan_en``                 Timed in ``shift`` at 40% of the ``clk_scan`` period, with setup
+                            and hold arcs in the ``shift`` models (section 1)
+==========================  ===================================================================
 
-The 1.1 views are committed in ``views/1.1/`` and rebuilt by ``make scale-views``. The SDC
-views of 1.1 are written by ``eco/constraints.tcl``, which reads the extracted parasitics before
-the constraints. The 1.0 views were written the other way round, so the budgets of 1.0 refer to
-a register that sign-off does not take, whose arrival at FF on the 1.0 database is 7.5 ps later
-than that of sign-off's register (runs/route-seventh.rst).
-
-Hold at FF inside the slice and at its inputs is at least +9.8 ps in every mode of 1.1, against
-+3.8 ps on ``scan_in[9]`` in 1.0. The scan inputs therefore keep the 8 ps margin of section 1
-like every other path, and the top no longer needs to hold their early arrival to the budget
-exactly. The clock tree of 1.1 is that of 1.0 to the last wire and patch, but the ECO's new nets
-run beside its trunk: the insertion delay of 1.1 is 324.9 ps from ``clk_wide`` and 322.9 ps from
-``clk_narrow``, every arrival 0.3 ps later than in 1.0, and the skew is 1.0's (53.4 ps). A top
-balanced to the 1.0 arrivals keeps its margins to within 0.3 ps.
+Every view is new, from the new database, and the views of 1.1 stay in ``views/1.1/``. The pin
+list is that of 1.1 pin for pin, so the top keeps its placement and pin access. The SDC views
+refer the port budgets to ``u_bcjr_core.u_ctrl.ctx[225]_reg/CLK``, the register nearest the mean clock arrival on the
+extracted wires. The clock tree is new: the insertion delay is 322.2 ps from ``clk_wide`` and 319.6 ps from
+``clk_narrow``, against 324.9 / 322.9 ps in 1.1, and the skew 29.9 ps against 53.4 ps, so the
+top balances its tree again to the mean arrivals of section 4. Hold at FF inside the slice and at
+its inputs is at least +8.4 ps in every mode, against +9.8 ps in 1.1.
