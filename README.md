@@ -9,165 +9,112 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Routed layout](runs/img/layout_routed.png)
 
-![Routed layout of release 1.1](runs/img/layout_scale.png)
-
-The picture shows the final database of run route-seventh: M3 (dark blue), M4 and M5 wires and the
+The picture shows the final database of run route-eighth: M3 (dark blue), M4 and M5 wires and the
 macros' M4 obstructions (hatched); the M6 to M9 grid and the cell outlines are not drawn. The north
-row, with no cell rows between it and the core's north edge, holds the front end's stores (received spectra, weights, the three equalized stacks), the south
-row the forward and backward metric stores, the clock entry gap and the a priori stores. The placed
-picture of an earlier run is `runs/img/layout.png`. The second picture is the final database of
-release 1.1 (run eco-scale-fixed) with the same layers, and the cells that its ECO added in red: the two
-groups of the new extrinsic cones above and to the right of the south macro row, and the hold
-buffers at the ports.
+row, with no cell rows between it and the core's north edge, holds the front end's stores
+(received spectra, weights, the three equalized stacks), the south row the forward and backward
+metric stores, the clock entry gap and the a priori stores.
 
-**Status: releases 1.0 and 1.1 signed off.** Release 1.1 (runs eco-scale, eco-scale-fresh and
-eco-scale-fixed, section Release 1.1) ended in SIGNOFF PASS of `signoff/flint_det_scale.toml` on
-the ECO database, and the 1.0 configuration in SIGNOFF PASS on the 1.0 database of the same build.
-Run eco-scale-fixed did both with one command, `make signoff-scale`, on a fresh clone of commit
-726ee76 with an empty build folder, with every clock wire of 1.0 kept through the ECO. Run route-seventh rebuilt every stage from an empty build folder on a fresh
-clone of commit 2008cde with `make signoff SIGNOFF_FLAGS=--record`, and `signoff run
-signoff/flint_det.toml` ended in SIGNOFF PASS with 27 checks passed and none pending
-(runs/route-seventh.rst, runs/signoff.csv). Its floorplan has no cell rows between the north macro
-row and the core's north edge (runs/north-strip.rst), which the floorplan check now holds. The own
-scripts for the targets that sign-off does not measure (clock targets, cell mix, scan shift, views
-read-back, floorplan) pass on the same database. The design departs from the plan in the ways
-listed under Open items, chiefly the planned size that trial synthesis set.
+**Status: release 1.2 laid out, not signed off.** Run route-eighth (runs/route-eighth.rst) laid
+out the RTL of release 1.2 from an empty build folder, and its sign-off run ends in SIGNOFF OPEN
+with 29 checks passed: the `rtl` check fails on 398 registers, behind a constant flop of the
+RTL that synthesis removes (signoff/pending and Open items), which needs an RTL change and another
+layout. Timing in all three modes, both clock targets, DRC, LVS and IR drop are met. The own
+scripts pass except the model comparison, which reads 4.0 ps against its 3 ps tolerance.
 
-## Release 1.0
+## Release 1.2
 
-Release 1.0 is commit acbe820, tagged `v1.0`. Its release run rebuilt every stage from an empty
-build folder on a fresh clone and ended, after `make signoff SIGNOFF_FLAGS=--release`, in SIGNOFF
-PASS with 30 checks passed and none pending, the `lock` and `rebuilt` checks included
-(runs/release-1.0.rst). The flow stages were built from commit b85b19e and only the view stages
-from acbe820, whose one flow change sorts the derate lines of the written SDC files. The final
-database is byte for byte that of route-seventh, so the figures below hold for the release.
+Release 1.2 is a new layout from the RTL, built by the flow of release 1.0 with the changes
+below. Against release 1.1 it changes the following:
 
-Closed in this release: hand-off views of every mode (a timing model of `wide`, `narrow` and
-`shift` at SS and FF with an early twin, the SDC of each mode, the abstract and the pin order,
-committed in `views/` and checked by sign-off), the models' comparison with the netlist, the
-integration notes, the planned size as trial synthesis corrected it, the floorplan without cell
-rows above the north macros, and the proof and schedule checks behind the surviving mutants.
-Open items are listed at the end.
+- Recursion stage two of both recursion units loads its LLR unit in the step's first cycle there,
+  so the last step of a half-period leaves during the turnaround. A decoder that answers a block's
+  I rail only after its Q1 rail no longer stops the slice (doc/spec.rst section 5.3).
+- The branch metric carries the whole a priori cost outside the cap at 255 (doc/spec.rst sections
+  4.2 and 4.5), so a second-pass extrinsic holds none of its step's own a priori value. A rail
+  without channel information now gives 0 at every step.
+- `spec_rx` takes no header beat while both received buffers are held (doc/interface.rst
+  section 3).
+- The three-quarter scaling of the extrinsic values, an ECO patch in release 1.1, is in the RTL.
+- `scan_en` is left free in the `shift` mode and timed at 40% of the `clk_scan` period, so its
+  fan-out is repaired and timed, and the `shift` models carry its setup and hold arcs.
+- The unused module `port_flop` is removed.
+- The ECO passes, the final reports and the SDC views read the extracted parasitics before the
+  constraints, so the port budgets count from the mean clock arrival on the extracted wires, as
+  sign-off's do.
+- Two ECO stages mend the last misses on the rerouted database: `eco_swap` gives the cells on a
+  path under the setup margin their SLVT twins, and `eco_split` splits nets over the slew limit
+  over two new buffers and reroutes them.
 
-## Release 1.1
+Each of the three function changes has a bench run that fails on the RTL before it and passes after
+it (`ends_even`, `ends_odd` and `pilots_params` with their follow-on tests, tb/), and sign-off's
+`faults` check plants the old unit back and expects that run to fail (tests/faults/). The function
+changes widen the metric paths of both recursion units and both LLR units and change the header
+parser, units that hold 40,727 of the 80,690 cells (runs/synth_units.csv), so the slice was laid
+out again from synthesis on the frozen outline, macro rows and pins rather than patched.
 
-Release 1.1 was first tagged `v1.1` (run eco-scale). Its database with every clock wire of 1.0
-kept (run eco-scale-fixed, below) is tagged `v1.1.1`, and is the one to hand off. Release 1.1
-scales the extrinsic values of both LLR units by three quarters (doc/spec.rst section
-4.5; release 1.0 sends them unscaled). It is a functional ECO on the release 1.0 database. The
-frozen RTL, flow and 1.0 configuration are unchanged and still rebuild 1.0. The RTL, model, model
-tests and regenerated cases of 1.1 are one patch, `eco/scale.patch`, which `make scale-source`
-applies to a copy in `build/flint_det/scale/src`. The ECO is one Tcl file a step in `eco/`
-(`make scale`): synthesis of the patched RTL with the 1.0 script, the new cones of the 32 extrinsic
-registers copied into the 1.0 database and the dead gates removed, the new cells placed with every
-1.0 cell locked, an incremental route of the touched nets with every clock wire fixed, a repair pass for each mode that reads
-the extracted parasitics before the constraints, a second incremental route, fill and GDS. Its
-views are in `views/1.1/`, beside those of 1.0.
+Run route-eighth ran in one build folder on 8 threads, from synthesis to the views, the own
+scripts and `signoff run signoff/flint_det.toml --record`. Two ECO stages were written during the
+run and ran on its rerouted database: `eco_swap`, after the reroute read -24.7 ps of setup at SS,
+and `eco_split`, after sign-off read a slew of 0.342 ns at FF on two scan-enable nets. The stages
+ran across commits a3901b9 to c672aeb, and no stage's inputs changed after it ran, so the flow of
+commit c672aeb builds the same database from an empty folder; that was not run again.
 
-Run eco-scale (runs/eco-scale.rst, commits 9245c45 to 8b6933f) rebuilt the 1.0 database from an
-empty build folder with `make final`, signed 1.0 off again (`make signoff`: SIGNOFF PASS, 30
-passed, `lock` and `rebuilt` included), and then ran `make scale`, `make scale-checks` and
-`signoff run signoff/flint_det_scale.toml --record` in the same build folder. That run ended in
-SIGNOFF PASS with 31 checks passed (N/A antenna, levels, record). Its `frozen` check found no 1.0
-cell moved or resized, 860 cells added against a budget of 962, and only the 409 cells of the old
-cones removed. Hold at FF is +9.4 ps in every mode, which closes the scan-input hold of release 1.0
-(+3.8 ps on `scan_in[9]`). The function checks of the patched copy are in
-runs/eco-scale-function.rst: the patched bench passes all 12 runs bit-exact, and sign-off's two
-faults show the 1.0 RTL failing the 1.1 bench and the 1.0 cases failing the 1.1 RTL.
+## Earlier releases
 
-Run eco-scale-fresh (runs/eco-scale-fresh.rst) ran `make signoff-scale`, which chains all of the
-above, as one command on a fresh clone of commit b0827b0 with an empty build folder: 4 hours 18
-minutes on 13 cores, ending in `SIGNOFF PASS flint_det: 30 passed` and `SIGNOFF PASS
-flint_det_scale: 31 passed`. Its 1.0 final DEF is that of release 1.0, and its ECO database's final
-DEF is byte for byte that of run eco-scale, so the figures of run eco-scale hold for both runs.
-
-Run eco-scale-fixed (runs/eco-scale-fixed.rst) ran `make signoff-scale` as one command on a
-fresh clone of commit 726ee76 with an empty build folder: 4 hours 42 minutes (16,936 s) on 8 threads a step, ending in
-`SIGNOFF PASS flint_det: 30 passed` and `SIGNOFF PASS flint_det_scale: 31 passed`. Its 1.0 final DEF is that of release 1.0. Its ECO routes make every clock
-wire FIXED, which the detailed router never rips up, and compare each clock wire with its wire
-before the route afterwards: both routes ended with 0 markers and all 321 clock wires unchanged,
-and `make scale-clock-wires` found every clock net of the ECO database equal to 1.0's, entry by
-entry with its patches (in the plain route of run eco-scale the router had moved parts of 10).
-The skew of 1.1 is now 1.0's, 53.4 ps. The insertion is 324.9 / 322.9 ps against 1.0's 324.6 /
-322.6 ps: every arrival moved by the same 0.3 ps, because the new cones' nets run beside the
-trunk `clock_root` and its extracted capacitance rose from 8.155 to 8.360 fF
-(`scripts/spef_coupling.py`, runs/eco-scale-fixed.rst section 3). The clock figures therefore
-depend on the wires beside the tree as well as on the tree, and equal 1.0's only where the ECO's
-wires keep out of coupling range of the trunk; such a keep-out was not tried.
-
-The route that holds the clock wires as special wires in a scratch session (`make scale
-ECO_ROUTE=held`, runs/eco-held-route.rst) is kept as a trial; it did not converge with the clock
-patches held. The schedule checks and the proofs behind the surviving mutants run on the patched
-copy in `make scale-checks` (`make scale-schedule-checks` and `make scale-mutant-proof`) and so
-were part of run eco-scale-fixed.
-
-The targets of release 1.1, from run eco-scale-fixed, are listed below. Function figures are those of
-sign-off's run on the patched copy.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, cycles per block | at most 2,200 | 2,088 | eco-scale-fixed, signoff bench |
-| Bench on the patched RTL, 12 runs bit-exact | pass | PASS, 17 of 17 items | eco-scale-fixed, signoff bench |
-| 1.0 RTL under the 1.1 bench, 1.0 cases under the 1.1 RTL | fail | both fail 12 of 12 runs | eco-scale-fixed, signoff faults |
-| Coverage of lines and branches | 90% | 99.5% / 98.4% | eco-scale-fixed, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | eco-scale-fixed, signoff mutants |
-| Gate-level bench, equivalence, RTL comparison | pass | PASS, PASS, PASS | eco-scale-fixed, signoff gatesim, equiv, rtl |
-| Rate switches under traffic, patched RTL | at least 0.625 ns | 0.625 ns, 152 checks pass | eco-scale-fixed, make scale-system-tests |
-| Scan shift through every chain | 16 chains | 16 chains, 6,973 flops, pass | eco-scale-fixed, tests/scan |
-| No 1.0 cell moved | 0 | 0 moved, 0 resized | eco-scale-fixed, signoff frozen |
-| Cells added | at most 962 | 860 (802 in the cones, 58 hold buffers) | eco-scale-fixed, signoff frozen |
-| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +26.9 / +363.7 / +1018.8 ps | eco-scale-fixed, signoff slack |
-| Setup of the extrinsic paths, wide, SS | 0 | +180.1 ps | eco-scale-fixed, eco/report.tcl |
-| Hold after routing, FF, every mode | at least 8 ps | +9.4 ps | eco-scale-fixed, signoff slack |
-| Slew at every corner | at most 0.32 ns | 0.312 ns at FF | eco-scale-fixed, signoff electrical |
-| SLVT share of cells | at most 28% | 22.5% | eco-scale-fixed, scripts/cell_mix.py |
-| Insertion delay, wide / narrow | at most 350 ps | 325.4 / 323.4 ps | eco-scale-fixed, scripts/clock_targets.tcl |
-| Skew, both functional modes | at most 80 ps | 54.0 ps | eco-scale-fixed, scripts/clock_targets.tcl |
-| Branch mismatch into the rate mux | at most 20 ps | 0.2 ps | eco-scale-fixed, scripts/clock_targets.tcl |
-| Router markers | 0 | 0 | eco-scale-fixed, signoff routing |
-| Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | eco-scale-fixed, signoff ir |
-| DRC, LVS | clean | PASS, PASS | eco-scale-fixed, signoff drc, lvs |
-| Views read back, models against the netlist | pass, within 3 ps | PASS, every group within 3 ps | eco-scale-fixed, make scale-check-views, scale-compare-models |
-| Power on the workload | (recorded) | 84.4 mW | eco-scale-fixed, signoff power |
+Release 1.0 is commit acbe820, tagged `v1.0`, signed off by its release run (runs/release-1.0.rst).
+Release 1.1 is commit e2a4ebf, tagged `v1.1.1`: a functional ECO on the 1.0 database that scales
+the extrinsic values by three quarters, signed off by run eco-scale-fixed (runs/eco-scale-fixed.rst)
+with `signoff/flint_det_scale.toml`. Its views are in `views/1.1/`. The ECO's scripts and patch
+stay in `eco/`, with `signoff/flint_det_scale.toml`, outside the build and CI: the patch applies to
+the 1.0 sources only, so they run at commit e2a4ebf, whose `make signoff-scale` rebuilds 1.0 and
+then the ECO and signs both off. Every figure of those releases is in their records and in
+runs/signoff.csv.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 8330c26 (doc/spec.rst, section 10.9): 4 trellis states, 16
-macros, 79,986 standard cells after synthesis. The frozen netlist gives a die of 221.13 x 147.42
-um (32,599.0 um2) and a core of 216.81 x 143.10 um (31,025.5 um2) at 53.00% starting utilization
-in a 3:2 rectangle. From here on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was frozen as of commit 8330c26 (doc/spec.rst, section 10.9), with 4 trellis states and
+16 macros. The frozen netlist set a die of 221.13 x 147.42 um (32,599.0 um2) and a core of
+216.81 x 143.10 um (31,025.5 um2) in a 3:2 rectangle, and these stay. Every RTL change since has
+a failing test or a report behind it, named in its commit. The current RTL gives 80,690 cells after
+synthesis and 53.18% starting utilization in the frozen outline.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (runs/), on the frozen RTL. Sign-off
-figures are those of the passing run on route-seventh (runs/signoff.csv, runs/route-seventh.rst), made
-by the flow of commit 2008cde.
+Every figure below comes from run route-eighth (runs/route-eighth.rst): the flow of commit
+c672aeb, the own scripts on its database, and `signoff run signoff/flint_det.toml --record` on the
+same build folder (runs/signoff.csv). The bench at 8 and 16 states, the rate switches and CI ran
+beside it on the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles per block | at most 2,200 | 2,088 | signoff bench |
 | Bench on RTL, 12 runs bit-exact against the model | pass | PASS, 17 of 17 items | signoff bench |
-| Coverage of lines and branches | 90% | 99.5% / 98.4% | signoff coverage |
+| Bench at 8 and 16 trellis states | pass | 24 of 24 runs | make states-tests |
+| Each mend's bench test against its unit before the mend | fail | 3 of 3 planted faults caught | signoff faults |
+| Coverage of lines and branches | 90% | 99.5% / 98.8% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | Gate-level bench, synthesized and final netlists | pass | PASS, 24 of 24 | signoff gatesim |
-| Final netlist against the RTL and the synthesized netlist | pass | PASS, PASS | signoff rtl, equiv |
-| Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 10 switches, bit-exact | tests/system (152 checks) |
-| Scan shift through every chain | 16 chains | 16 chains of 435 or 436 flops, pass | tests/scan |
-| Cells after synthesis | about 80,000 planned | 79,986 (signoff counts 79,970) | make synth |
-| Starting utilization, 3:2 outline | 53% | 53.00%, 221.13 x 147.42 um die (32,599.0 um2) | route-seventh |
-| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +77.5 ps | route-seventh |
-| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +27.3 / +363.5 / +1018.8 ps | signoff slack |
-| Hold after routing, FF, every mode | 0 | +3.8 ps, on a scan input | signoff slack |
-| Slew at every corner | at most 0.32 ns | 0.312 ns at FF, on a scan-enable pin | signoff electrical |
-| SLVT share of cells | at most 28% | 22.4% | scripts/cell_mix.py |
-| Insertion delay, wide / narrow | at most 350 ps | 324.6 / 322.6 ps | scripts/clock_targets.tcl |
-| Skew, both functional modes | at most 80 ps | 53.4 ps | scripts/clock_targets.tcl |
-| Branch mismatch into the rate mux | at most 20 ps | 0.2 ps | scripts/clock_targets.tcl |
-| Routing overflow, router markers | 0 | 0, 0 | route-seventh, signoff routing |
-| Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | signoff ir |
+| Final netlist against the synthesized netlist | pass | PASS, 6,899 of 6,899 registers | signoff equiv |
+| Final netlist against the RTL | pass | OPEN: 398 of 7,158 registers differ in random runs (Open items) | signoff rtl |
+| Clock-domain crossings | pass | PASS, 11 of 11 items | signoff crossings |
+| Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 152 checks pass | make system-tests |
+| Scan shift through every chain | 16 chains | 16 chains of 428 or 429 flops (6,857), pass | make scan-tests |
+| Cells after synthesis | about 80,000 planned | 80,690 (signoff counts 80,674) | make synth |
+| Starting utilization, frozen 3:2 outline | 53% | 53.18%, 221.13 x 147.42 um die (32,599.0 um2) | scripts/cell_mix.py |
+| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +24.2 ps | make place |
+| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +32.2 / +376.3 / +1,020.9 ps | signoff slack |
+| Hold after routing, FF, every mode | 0 | +8.4 ps, on `xf_spec_in_data[24]` | signoff slack |
+| Slew at every corner | at most 0.32 ns | 0.288 ns at FF, on a scan-enable pin | signoff electrical |
+| SLVT share of cells | at most 28% | 22.7% | scripts/cell_mix.py |
+| Insertion delay, wide / narrow | at most 350 ps | 322.2 / 319.6 ps | scripts/clock_targets.tcl |
+| Skew, both functional modes | at most 80 ps | 29.9 ps | scripts/clock_targets.tcl |
+| Branch mismatch into the rate mux | at most 20 ps | 0.8 ps | scripts/clock_targets.tcl |
+| Routing overflow, router markers | 0 | 0, 0 | global route, signoff routing |
+| Static IR drop, VDD / VSS | at most 3% | 2.01% / 2.10% | signoff ir |
 | DRC, LVS | clean | PASS, PASS | signoff drc, lvs |
-| Power on the workload | (recorded) | 84.3 mW, 60.6 mW of it in the macros (36.6 mW Liberty, 24.0 mW from the specification's 1.5 mW each) | signoff power |
+| Views read back, models against the netlist | pass, within 3 ps | check-views PASS; compare-models FAIL, `xf_` inputs' setup at SS 4.0 ps, every other group within 1.8 ps | make check-views, compare-models |
+| Power on the workload | (recorded) | 84.4 mW, 60.6 mW of it in the macros (36.6 mW Liberty, 24.0 mW from the specification's 1.5 mW each) | signoff power |
 
 ## Building
 
@@ -183,52 +130,35 @@ make views                                                # abstract, timing mod
 make check-views                                          # the views read back against the final reports
 make compare-models                                       # each timing model against the netlist at a top
 make views-commit                                         # refresh views/ from the build
+make model-tests clock-tests system-tests                 # model, clock switch and whole-top simulations
+make states-tests                                         # the bench at 8 and 16 trellis states
 make mutant-checks                                        # proofs and schedule checks behind the surviving mutants
+make scan-tests                                           # shift through every chain of the placed netlist
 make ci                                                   # the checks of continuous integration
 make signoff SIGNOFF_FLAGS=--record                       # the whole rebuild, own scripts and sign-off
 signoff run signoff/flint_det.toml                        # the sign-off run on build/flint_det
-make scale                                                # release 1.1: patched copy, synthesis and ECO
-make scale-checks                                         # its views, own scripts and rate-switch tests
-make scale-views-commit                                   # refresh views/1.1/ from the build
-make signoff-scale                                        # 1.0 rebuild and sign-off, then the ECO and sign-off of 1.1
-make scale-mutant-proof                                   # the proofs behind the survivors on the patched copy
-make scale ECO_ROUTE=plain                                # the ECO routes of runs eco-scale and eco-scale-fresh (move clock wires)
-make scale ECO_ROUTE=held                                 # the ECO with the clock wires held as special wires (trial, does not route clean)
-make scale-clock-wires                                    # every clock wire of the ECO database against 1.0's (in scale-checks)
 ```
-
-`make signoff-scale` runs in four steps so that no two detailed routes, and no sign-off run and a
-detailed route, run side by side: the 1.0 flow, then the ECO beside the 1.0 views, then the 1.0
-sign-off beside the 1.1 views and own checks, then the 1.1 sign-off. From an empty build folder it
-took 4 hours 18 minutes (run eco-scale-fresh) and 4 hours 42 minutes (run eco-scale-fixed) and needs
-up to about 30 GB of memory.
 
 The ECO stages (`eco_extract`, `eco_wide`, `eco_narrow`, `eco`, flow/eco.tcl) repair slew, setup
 at SS and hold at FF on the extracted wires of the routed database and reroute only the nets they
-change. A whole run from an empty build folder took 1 hour 48 minutes on 8 threads (route-seventh), of
-it 40 minutes in detailed routing (peak 28.5 GB in route-fifth) and 25 in the ECO. The sign-off run
-took 19 minutes more.
+change. The stages `eco_swap` and `eco_split` (flow/eco_swap.tcl, flow/eco_split.tcl) then mend
+the last setup and slew misses on the rerouted database. Run route-eighth took 2 hours 12 minutes
+on 8 threads from synthesis to the end of the ECO passes (53 minutes of it in detailed routing and
+31 in the ECO's route), 40 minutes for the two new stages, 27 for finish, reports and views, and
+18 minutes for the sign-off run. Detailed routing peaked at 31 GB.
 
 The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
-model, clock, whole-top, mutant and scan tests and `signoff run --only lock,design,bench,coverage,mutants`
-beside the flow through placement with the floorplan check and `--early`, as two make jobs; it took
-17 and 21 minutes on a fresh clone with an empty HOME (commits 11f18e6 and 614be9b), and 29 minutes
-at commit 313f62f with `make mutant-checks` added, on 5 cores shared with other runs, against the
-20 aimed at. A third job runs the bench of release 1.1 on the patched copy with its two faults
-(`make scale-ci`). `.ci/run` on a fresh clone of commit 8b6933f with an empty HOME passed in 1,596 s
-(27 minutes) on 5 cores shared with the view and check runs of eco-scale. CI of the landing
-after commit 0144ced took 2,135 s, above the 20 minutes aimed at. The layout job is the longest:
-global placement alone took 928 s in the fresh clone of runs held-clock-1 and -2, and the
-function job took 584 s on 7 cores at commit 0144ced. The proofs behind survivors 8 and 92, added
-since, make the function job about 7.5 minutes longer on two cores.
+model, clock, whole-top, mutant and scan tests and `signoff run --only
+lock,design,bench,coverage,mutants` beside the flow through placement with the floorplan check
+and `--early`, as two make jobs. Its time is under Open items.
 
 ## Tools
 
 The design needs these installed tools: Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and `signoff`, the project's sign-off
-command. Only `signoff` decides sign-off: a design is signed off when `signoff run
-signoff/flint_det.toml` ends in SIGNOFF PASS. The process kit is ASAP7 from the OpenROAD flow's
-platform folder; no kit file is kept in this repository.
+Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy and pytest, and `signoff`, the
+project's sign-off command. Only `signoff` decides sign-off: a design is signed off when `signoff
+run signoff/flint_det.toml` ends in SIGNOFF PASS. The process kit is ASAP7 from the OpenROAD
+flow's platform folder; no kit file is kept in this repository.
 
 ## Layout of the repository
 
@@ -238,30 +168,43 @@ platform folder; no kit file is kept in this repository.
 | `models/` | Behavioural models of the three fakeram macros |
 | `model/` | Bit-exact Python reference model and its tests |
 | `tb/` | Self-checking top-level testbench |
-| `tests/` | Test cases (`cases/`, written by `gen_cases.py`), unit, clock and whole-top simulations |
+| `tests/` | Test cases (`cases/`, written by `gen_cases.py`), unit, clock, whole-top, scan and mutant checks, and the planted faults of sign-off (`faults/`) |
 | `constraints/` | One SDC per mode, with the shared clocks, budgets and exceptions |
-| `flow/` | Synthesis, floorplan, scan, power grid, placement, clock tree, routing and finishing scripts |
-| `scripts/` | The project's own checks: floorplan, clock targets, cell mix, views, layout picture |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `flow/` | Synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO and finishing scripts, and the views |
+| `scripts/` | The project's own checks: floorplan, clock targets, cell mix, views, model comparison, layout picture |
+| `signoff/` | Sign-off configuration, locked limits and pending items; `flint_det_scale.toml` is release 1.1's |
 | `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Runs table and the record of each run that decided something |
-| `views/` | Committed hand-off views: abstract, timing model of each mode and corner, SDC of each mode, pin order; those of release 1.1 in `views/1.1/` |
-| `eco/` | Release 1.1: the patch of the sources, the ECO steps and their make rules; `eco/route.tcl` routes with the clock wires fixed by default, `eco/route_held.tcl` is the trial route with the clock wires held, and `eco/trial/` a check of its wire copy (runs/eco-held-route.rst) |
+| `runs/` | Runs table, sign-off figures, and the record of each run that decided something |
+| `views/` | Committed hand-off views of release 1.2: abstract, timing model of each mode and corner, SDC of each mode, pin order; those of release 1.1 in `views/1.1/` |
+| `eco/` | Release 1.1's functional ECO, which runs at commit e2a4ebf only: the patch of the sources, the ECO steps and their make rules |
 
 ## Open items
 
+- Sign-off's `rtl` check finds 398 of 7,158 registers whose next states differ from the RTL in
+  its random runs. `threshold5 = 255 << shift` in `bcjr_fwd` and `bcjr_bwd` has bit 7 set for
+  every shift, so synthesis replaces the flops of that bit in both units by the constant, and the
+  random runs give the RTL's copies other values. Everything behind `branch_cap` then differs
+  (`alpha`, `tail`, `tail_sum`, `metric7` and the forward LLR unit's `metric0`). From reset the
+  bits are 1 before any metric uses them, and sign-off's gate-level bench passes 24 of 24 on both
+  netlists. The RTL must not register the constant bit, and the slice then needs another layout.
+- The model comparison (`make compare-models`) reads 4.0 ps less setup slack on the `xf_` inputs
+  at SS in every mode from the models than from the netlist, against a tolerance of 3 ps; every
+  other group lies within 1.8 ps. The models hold each port net as one capacitance behind the
+  top's driver, which errs on the pessimistic side; which port sets the figure was not traced.
+- The ECO passes of flow/eco.tcl judge the nets that they change on placement estimates. In
+  route-eighth that read 55 ps of setup gain where the rerouted wires gave 24 ps, and buffered
+  two scan-enable nets to 15% under the slew limit that read 7% over it once routed. The stages
+  `eco_swap` and `eco_split` mend both on the rerouted database; the passes themselves are as
+  they were.
+- The time within which the decoder must return extrinsic credits is not specified. In
+  simulation, credits returned 30 cycles late stalled the slots and gave 2,112 cycles per block.
+- At steps 256 to 511 an extrinsic value still depends on the sign of its step's own a priori
+  value, through the backward recursion's decision tails (doc/spec.rst section 4.4), although
+  the branch metric now carries the whole a priori cost.
 - Trial synthesis set the planned size in the targets above, at 4 trellis states and 16 macros,
   against the first estimate of 52,000 cells and 19 macros at 8 states. Eight states gave 114,800
   cells, and 4 states, the size nearest the estimate, 79,622 (runs/synth_states.rst, doc/spec.rst
   section 2.1). The function and the throughput are those of the first plan.
-- Release 1.0: sign-off's worst hold at FF is +3.8 ps, on `scan_in[9]`, where the flow's ECO read
-  +11.2 ps, because the 1.0 flow reads each mode's constraints before the parasitics. The 1.0 flow
-  is left as it is, so that it rebuilds the 1.0 database. Release 1.1 closes it (+9.4 ps), since
-  its repair passes read the parasitics first.
-- Release 1.1: every clock wire is 1.0's and the skew equals 1.0's, but the insertion is 0.3 ps
-  above 1.0's (324.9 / 322.9 ps against 324.6 / 322.6 ps), because the new cones' nets run beside
-  the clock trunk and add 0.2 fF to it (runs/eco-scale-fixed.rst, section 3). A keep-out around
-  the trunk during the ECO routes, which would keep 1.0's figures, was not tried.
 - Three mutants survive (two in all logic, one in control), and sign-off's check counts them.
   Mutant 17 is proven equivalent by Yosys. Mutant 92 is proven equivalent from reset by a
   k-induction proof of the operation words, and the hold order that keeps mutant 8 unread is
@@ -271,6 +214,8 @@ platform folder; no kit file is kept in this repository.
   second engine checks the PDR proof.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
-- Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345 in route-seventh), and
-  the macros are black boxes with typical-only timing, so macro paths, power and IR drop are
-  estimates.
+- Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345), and the macros are
+  black boxes with typical-only timing, so macro paths, power and IR drop are estimates.
+- CI took 2,163 s (36 minutes) on a fresh clone of commit 854ba6e with an empty HOME, on 7 cores
+  beside the layout run, against the 20 minutes aimed at; `make states-tests`, added since, adds
+  about 3 minutes to the function job, which is the shorter of the two.
