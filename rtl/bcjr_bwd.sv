@@ -91,7 +91,8 @@ module bcjr_bwd
   logic [STATES-1:0][3:0][16:0] square5;
   logic [STATES-1:0][3:0]     big5;
   logic [3:0][8:0]            cost5;
-  logic [14:0]                threshold5;
+  logic [13:0]                threshold5;
+  logic [14:0]                threshold_full5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +128,9 @@ module bcjr_bwd
     assign cost5[code] = branch_cost(apriori5, 2'(code));
   end
 
-  assign threshold5 = {7'd0, 8'd255} << ctx5.shift;
+  // 255 << shift without bit 7, which every shift sets (branch_cap forms it)
+  assign threshold_full5 = 15'(8'd255) << ctx5.shift;
+  assign threshold5      = {threshold_full5[14:8], threshold_full5[6:0]};
 
   // ==========================================================================
   // Loop stage one: branch metrics, normalization
@@ -138,7 +141,7 @@ module bcjr_bwd
   logic [STATES-1:0][3:0][16:0]  square6;
   logic [STATES-1:0][3:0]        big6;
   logic [3:0][8:0]               cost6;
-  logic [14:0]                   threshold6;
+  logic [13:0]                   threshold6;
   logic [2:0]                    shift6;
   logic                          advance;
 

@@ -38,7 +38,8 @@ module bcjr_fwd
   logic signed [11:0]      coarse5;
   logic [3:0][3:0][13:0]   offset5;
   logic [3:0][8:0]         cost5;
-  logic [14:0]             threshold5;
+  logic [13:0]             threshold5;
+  logic [14:0]             threshold_full5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +70,9 @@ module bcjr_fwd
     assign cost5[code] = branch_cost(apriori5, 2'(code));
   end
 
-  assign threshold5 = {7'd0, 8'd255} << ctx5.shift;
+  // 255 << shift without bit 7, which every shift sets (branch_cap forms it)
+  assign threshold_full5 = 15'(8'd255) << ctx5.shift;
+  assign threshold5      = {threshold_full5[14:8], threshold_full5[6:0]};
 
   // ==========================================================================
   // Loop stage one: branch squares, normalization, next tail sums
@@ -80,7 +83,7 @@ module bcjr_fwd
   logic                    low_zero6;
   logic [3:0][3:0][13:0]   offset6;
   logic [3:0][8:0]         cost6;
-  logic [14:0]             threshold6;
+  logic [13:0]             threshold6;
   slot_ctx_t               ctx6;
   logic                    advance;
 
@@ -165,7 +168,7 @@ module bcjr_fwd
   logic [STATES-1:0][11:0]         tail_sum_next7;
   logic [STATES-1:0][7:0]          tail7;
   logic [3:0][8:0]                 cost7;
-  logic [14:0]                     threshold7;
+  logic [13:0]                     threshold7;
   logic [2:0]                      shift7;
 
   always_ff @(posedge clk) begin
