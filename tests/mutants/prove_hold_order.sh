@@ -39,6 +39,13 @@ fault_copy() {
 # memories are removed, so that their read data is free. This only widens
 # what is proven, and it keeps the AIGER and SMT-LIB models of the job
 # alike for the replay of a counterexample.
+#
+# Two PDR engines run side by side, the second on the model after signal
+# correspondence and rewriting, and the first answer decides. PDR's time to a
+# counterexample of a fault changes with the model's structure: one engine
+# alone took 13 s on one RTL and no answer in 900 s on another. A
+# counterexample is replayed from reset by Yosys's simulator (vcd_sim), which
+# reports the failing assertion and its step.
 sby_file() {
   local sources=""
   for unit in $units; do
@@ -48,9 +55,11 @@ sby_file() {
 [options]
 mode prove
 timeout $limit
+vcd_sim on
 
 [engines]
 abc pdr
+abc scorr; dc2; pdr
 
 [script]
 read_slang --top hold_order_proof $read_flags $sources $root/models/fakeram7_256x32.sv $root/tests/mutants/hold_order_props.sv
