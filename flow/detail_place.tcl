@@ -36,6 +36,28 @@ foreach bterm [$block getBTerms] {
         -buffer_name input_$name -net_name ${name}_buffered
 }
 
+# Each input's buffer stands at its pin, so that the port net is a short
+# stub and the wire behind the buffer is repaired inside the block. A
+# buffer left where global placement put it can sit tens of microns from
+# its pin: run route-eighth had 70 um of wire (2.2 kOhm) between pin
+# xf_time_valid and its first buffer, which the timing models, holding a
+# port net as one capacitance, read 4.0 ps slower than the wires.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "Input buffers moved to their pins: $moved"
+
 # ============================================================================
 # Repair
 # ============================================================================
