@@ -178,8 +178,8 @@ Script                                  Survivor Property                       
                                                  stage from ``op_next`` to ``op7`` of both loops,   16 (smtbmc, yices)
                                                  and ``partner_rd_en`` equal to (busy and second
                                                  half) of ``op6``
-``tests/mutants/prove_hold_order.sh``   8        the two assertions of ``hold_order_check``,        PDR (abc pdr)
-                                                 rebuilt on ``op2`` and ``fresh2`` of
+``tests/mutants/prove_hold_order.sh``   8        the two assertions of ``hold_order_check``,        PDR (abc pdr), two
+                                                 rebuilt on ``op2`` and ``fresh2`` of               engines side by side
                                                  ``bcjr_fetch``
 ======================================= ======== ================================================== ====================
 
@@ -198,16 +198,36 @@ The runs at the commit that added them printed::
     FAIL (expected): fault pair_order_swapped breaks slot_order in a trace from reset
     PASS
 
-The first takes 22 s and the second 7 minutes on two cores, most of it in
-replaying the faults' traces (536 and 1,059 cycles) from reset.
+The first takes 22 s and the second took 7 minutes on two cores, most of
+it in replaying the faults' traces (536 and 1,059 cycles) from reset.
+
+PDR's time to a fault's counterexample follows the model's structure, not
+its size: on the RTL of commit 7786cb5 one engine found
+``pair_order_swapped`` in 13 s on one machine and nothing within the 900 s
+limit on the CI machine. Since commit 38cc71f the hold order job runs two
+PDR engines side by side, the second on the model after signal
+correspondence and rewriting (``abc scorr; dc2; pdr``), the first answer
+decides, and a counterexample is replayed from reset by Yosys's simulator
+(``vcd_sim on``) rather than by smtbmc. On the RTL of commit b654990 the
+script printed::
+
+    SBY 19:17:45 [hold_order] engine_1: Property proved.  Time =     0.80 sec
+    PASS: every odd step reads the hold of its own slot's even step, so mutant 8 (bcjr_fetch.sv:131) is read by no valid busy step
+    SBY 19:18:10 [hold_order] engine_1: Output 0 of miter "model/design_aiger" was asserted in frame 536.  Time =     6.72 sec
+    FAIL (expected): fault even_step_skipped breaks own_load in a trace from reset
+    SBY 19:18:48 [hold_order] engine_1: Output 1 of miter "model/design_aiger" was asserted in frame 537.  Time =    18.70 sec
+    FAIL (expected): fault pair_order_swapped breaks slot_order in a trace from reset
+    PASS
+
+in 87 s. Each engine's proof stands alone; neither checks the other's.
 
 Mutant 92 changes only ``partner_rd_en``, and the first proof shows the
 frozen RTL's enable equal to the mutant's expression in every reachable
 state. The mutant's state therefore follows the frozen RTL's from reset
 cycle by cycle, so it is equivalent at every output. Mutant 8 is covered
 less far. Plain k-induction does not close its property, because a stall
-can hold an odd step off for any number of cycles, so only the one PDR
-engine proves it. The SRAM models' read data is left free in that job,
+can hold an odd step off for any number of cycles, so only PDR proves
+it. The SRAM models' read data is left free in that job,
 which widens what is proven. The proof shows that no valid busy odd step
 reads a hold that another step wrote.
 
