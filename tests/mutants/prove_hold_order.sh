@@ -82,7 +82,11 @@ run() {
   local log="$out/$1/sby.log"
   mkdir -p "$out/$1"
   sby_file "$2" > "$out/$1/hold_order.sby"
-  (cd "$out/$1" && timeout $((limit + 120)) sby -f hold_order.sby > sby.log 2>&1)
+  # SymbiYosys takes its job slots from a make jobserver in MAKEFLAGS. Under
+  # make ci's two jobs it then ran one process at a time, and a counterexample
+  # waited for its replay behind the other engine until the time limit. The
+  # job gets three slots of its own: both engines and the replay.
+  (cd "$out/$1" && env -u MAKEFLAGS -u MFLAGS timeout $((limit + 120)) sby -j 3 -f hold_order.sby > sby.log 2>&1)
   local status=$?
   if [ $status = 124 ] || grep -q 'DONE (TIMEOUT' "$log"; then
     echo timeout
