@@ -42,31 +42,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die is 3:2, with its height a multiple of two rows so that its width
-# is a whole number of sites. The core sits inside it by a margin of eight
-# rows (2.16 um, the grid that rows and M4 tracks share), and of the two
-# nearest heights the one closer to the target utilization is taken.
+# The outline was set at RTL freeze from the frozen netlist, at 53% starting
+# utilization in a 3:2 die whose height is a multiple of two rows, and it
+# stays for every later netlist (doc/spec.rst section 10.9). The core sits
+# inside it by a margin of eight rows (2.16 um, the grid that rows and M4
+# tracks share).
 set site_width  0.054
 set row_height  0.27
 set common_grid 2.16
+set die_width   221.13
+set die_height  147.42
 set margin      $common_grid
-set aspect      1.5
-set height_step [expr {2 * $row_height}]
-set exact_height [expr {(2 * $margin * ($aspect + 1) + sqrt(pow(2 * $margin * ($aspect + 1), 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
-set best_error inf
-foreach direction {down up} {
-    set height [snap $exact_height $height_step $direction]
-    set width  [expr {$aspect * $height}]
-    set error  [expr {abs(($width - 2 * $margin) * ($height - 2 * $margin) - $core_target)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set die_height $height
-        set die_width  $width
-    }
-}
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$die_width - $margin}]
