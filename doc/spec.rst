@@ -639,30 +639,18 @@ every item.
 The slice is one flat block. Its outline, macro rows, pins and clock entry are laid out by
 ``flow/floorplan.tcl`` and its power grid by ``flow/pdn.tcl``, both of which find the macros,
 ports and clock cells by query. The figures below are those of the netlist at 4 trellis states,
-with 80,690 standard cells and 16 macros (section 10.9).
+with 81,322 standard cells and 16 macros (section 10.9).
 
 10.1 Outline
 ------------
 
-The core is sized for a starting utilization of 53% in a 3:2 rectangle, counting the standard
-cells of the synthesized netlist and the macros. The areas that the floorplan stage reads from the
-netlist are listed below.
-
-==========================  ============
-Item                        Area (um2)
-==========================  ============
-Standard cells              9,767.9
-Macros (16)                 6,731.5
-Cells and macros            16,499.4
-Core for 53%                31,130.9
-==========================  ============
-
-The core sits inside the die by 2.16 um on every side, which is eight rows and the grid that the
-rows and the M4 tracks share. For a die height H the core is (1.5 H - 4.32) x (H - 4.32) um, which
-reaches the target at H = 147.66 um. The height is taken in steps of 0.54 um (two rows), so that
-the width 1.5 H is a whole number of 0.054 um sites. Of the two nearest heights, 147.42 um gives
-53.18% and 147.96 um would give 52.78%, and the stage takes the one whose core is nearer the target,
-147.42 um. The outline is listed below.
+The outline was sized at RTL freeze for a starting utilization of 53% in a 3:2 rectangle, counting
+the standard cells of the frozen netlist and the macros, and the floorplan stage keeps it for every
+later netlist. The core sits inside the die by 2.16 um on every side, which is eight rows and the
+grid that the rows and the M4 tracks share. For a die height H the core is (1.5 H - 4.32) x
+(H - 4.32) um. The height is taken in steps of 0.54 um (two rows), so that the width 1.5 H is a
+whole number of 0.054 um sites, and of the two heights nearest the target the frozen netlist's
+core was nearer at 147.42 um. The outline is listed below.
 
 ==========================  =====================  =========================
 Dimension                   Die                    Core
@@ -670,8 +658,18 @@ Dimension                   Die                    Core
 Width x height (um)         221.13 x 147.42        216.81 x 143.10
 Area (um2)                  32,599.0               31,025.5
 Rows                                               530 rows of 4,015 sites
-Starting utilization                               53.18%
 ==========================  =====================  =========================
+
+The areas of the current netlist that the floorplan stage reads are listed below.
+
+==========================  ============
+Item                        Area (um2)
+==========================  ============
+Standard cells              9,848.9
+Macros (16)                 6,731.5
+Cells and macros            16,580.4
+Starting utilization        53.44%
+==========================  ============
 
 The floorplan check holds the starting utilization to 53% within half a point.
 
@@ -893,5 +891,5 @@ Area (um2)                  32,599.0               31,025.5
 After the freeze, a change to the RTL needs a reason from a report, a review or a failing test,
 named in its commit message. The RTL changed after the freeze for failing tests and for the
 removal of an unused module, each change named in its commit message. The current RTL gives
-80,690 standard cells after synthesis and 53.18% starting utilization in the same outline, which
+81,322 standard cells after synthesis and 53.44% starting utilization in the same outline, which
 the floorplan check holds to 53% within half a point.
