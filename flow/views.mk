@@ -95,6 +95,6 @@ COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN).pins.csv $(foreach mode,$(MODES),$(DE
 
 views-commit: views
 	@mkdir -p views
-	@rm -f views/*
+	@find views -maxdepth 1 -type f -delete
 	cp $(foreach view,$(COMMITTED_VIEWS),$(VIEWS_DIR)/$(view)) views/
 	@ls -l views
