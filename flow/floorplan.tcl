@@ -440,6 +440,14 @@ foreach row [$block getRows] {
 }
 puts "Rows cut over the north strip: $cut_rows"
 
+# Global placement does not see where rows end, and it put two cells into
+# the strip north of u_wgt_store (second start of run route-ninth), so each
+# strip also gets a hard blockage.
+foreach strip $strips {
+    create_blockage -region [lmap value $strip {expr {$value / double($dbu)}}]
+}
+puts "Strip blockages: [llength $strips]"
+
 # Supplies are joined before the kit cells are marked, since the global
 # connection skips cells marked do-not-touch.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
