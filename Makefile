@@ -83,7 +83,7 @@ place: detail_place $(foreach mode,$(MODES),timing-detail_place-$(mode)) check-f
 ci-place: global_place $(foreach mode,$(MODES),timing-global_place-$(mode)) check-floorplan-global
 
 check-floorplan-global: global_place
-	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/5_global_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py --global $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/5_global_place.odb
 
 check-floorplan-place: detail_place
 	$(OPENROAD) -python scripts/check_floorplan.py $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/6_detail_place.odb
@@ -132,15 +132,16 @@ scan-tests: detail_place
 	python3 tests/scan/run_scan_tests.py
 
 # CI: lock, design, bench and mutants with the own simulations, beside the
-# flow through placement with its floorplan check, the scan shift and the
-# early sign-off run on the placed database. The two run as two jobs.
+# flow through placement with the floorplan checks of the global and the
+# legal placement, the scan shift and the early sign-off run on the placed
+# database. The two run as two jobs.
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function: model-tests clock-tests system-tests states-tests mutant-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-layout: ci-place scan-tests
+ci-layout: ci-place check-floorplan-place scan-tests
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_global_place.odb
 
 # The full rebuild with the own scripts and sign-off, outside CI

@@ -440,9 +440,8 @@ foreach row [$block getRows] {
 }
 puts "Rows cut over the north strip: $cut_rows"
 
-# Global placement does not see where rows end, and it put two cells into
-# the strip north of u_wgt_store (second start of run route-ninth), so each
-# strip also gets a hard blockage.
+# Each strip also gets a hard blockage. Global placement still leaves a few
+# cells over it, within its overflow target, which legalization moves out.
 foreach strip $strips {
     create_blockage -region [lmap value $strip {expr {$value / double($dbu)}}]
 }

@@ -2,7 +2,10 @@
 # check_floorplan.py  Holds a placed database to the floorplan and scan targets
 # ============================================================================
 #
-# Usage: openroad -no_init -exit -python scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
+# Usage: openroad -no_init -exit -python scripts/check_floorplan.py [--global] FLOORPLAN.odb PLACED.odb
+#
+# With --global the placed database is a global placement, whose cells are
+# not yet in rows: the edge strips are then judged on their rows only.
 
 import math
 import re
@@ -156,8 +159,8 @@ def check_macros(placed):
 # Strips between macros and the core edge
 # ============================================================================
 
-def check_strips(placed):
-    """No row and no standard cell between a macro and the core edge it stands against."""
+def check_strips(placed, legal):
+    """No row, and on a legal placement no standard cell, between a macro and the core edge it stands against."""
     core = placed.getCoreArea()
     insts = macros(placed)
     strips = []
@@ -201,13 +204,16 @@ def check_strips(placed):
     for name, edge, region in strips:
         rows = [row.getName() for row in placed.getRows()
                 if inside(row.getBBox(), region) and beyond(row.getBBox(), edge, region)]
+        # Global placement leaves a share of its cells over area without
+        # rows, up to its overflow target, and legalization moves them out
         cells = [cell.getName() for cell in placed.getInsts()
-                 if not cell.getMaster().isBlock() and cell.isPlaced()
+                 if legal and not cell.getMaster().isBlock() and cell.isPlaced()
                  and inside(cell.getBBox(), region) and beyond(cell.getBBox(), edge, region)]
         if rows or cells:
             found.append(f"{name} {edge}: {len(rows)} rows, {len(cells)} cells")
+    judged = "row or cell" if legal else "row (cells unlegalized)"
     check("edge strips", not found,
-          f"{len(strips)} strips and channel ends at a core edge, no row or cell in them" if not found
+          f"{len(strips)} strips and channel ends at a core edge, no {judged} in them" if not found
           else f"{len(found)} of {len(strips)} strips: " + "; ".join(found[:3]))
 
 
@@ -358,13 +364,16 @@ def check_layers(placed):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__ or "usage: check_floorplan.py FLOORPLAN.odb PLACED.odb")
-    floorplan = load(sys.argv[1])
-    placed = load(sys.argv[2])
+    arguments = sys.argv[1:]
+    legal = "--global" not in arguments
+    arguments = [argument for argument in arguments if argument != "--global"]
+    if len(arguments) != 2:
+        sys.exit("usage: check_floorplan.py [--global] FLOORPLAN.odb PLACED.odb")
+    floorplan = load(arguments[0])
+    placed = load(arguments[1])
     check_outline(floorplan)
     check_macros(placed)
-    check_strips(placed)
+    check_strips(placed, legal)
     check_pins(placed)
     check_chains(placed)
     check_layers(placed)
