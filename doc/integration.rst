@@ -9,7 +9,7 @@ Flint-DET Integration Notes
 Flint-DET is delivered to the modem top as a hard block, ``flint_det``, of 221.13 x 147.42 um in
 ASAP7. The top places it sixteen times and times it in the ``wide``, ``narrow`` and ``shift``
 modes. Every view is written from the final routed database, the one that sign-off judges in all
-three modes. Figures are those of run route-eighth (flow of commit c672aeb) and its sign-off
+three modes. Figures are those of run route-ninth (flow of commit 4532feb) and its sign-off
 run, unless another run is named. The outline, macro rows, pin placement and grid are
 given in the Flint-DET Slice Specification, section 10.
 
@@ -65,8 +65,8 @@ Every mode can also be timed flat, from ``flint_det.v``, ``flint_det.spef`` and 
 Inside the slice and at its inputs, hold at FF is repaired to 8 ps in every mode, because flat
 timing at a top can read internal hold a few picoseconds worse than the slice alone. The flow reads
 the extracted parasitics before the constraints, so the port budgets count from the mean arrival
-on the extracted wires, as sign-off's do, and sign-off reads +8.4 ps of hold at FF, on
-``xf_spec_in_data[24]``. The top should time the slice's internal paths flat at least once before
+on the extracted wires, as sign-off's do, and sign-off reads +8.6 ps of hold at FF, on
+``xf_spec_in_data[60]``. The top should time the slice's internal paths flat at least once before
 tape-out.
 
 2. Placement
@@ -168,7 +168,7 @@ Chain  scan_in order  scan_in x (um)  scan_out order  scan_out x (um)
 15     38             195.372         39              197.772
 =====  =============  ==============  ==============  ===============
 
-The tables were checked against ``flint_det.pins.csv`` of route-eighth, which ``make views`` writes
+The tables were checked against ``flint_det.pins.csv`` of route-ninth, which ``make views`` writes
 from the database, where the pins are fixed at the floorplan stage. ``scan_out[7]`` stands between
 ``rst_n`` and ``rate_sel``, inside the group of clock entry pins.
 
@@ -196,7 +196,7 @@ Pin             Source and requirement
 The clocks enter at the middle of the south edge, where the rate mux, the test mux and their
 synchronizers are fixed in the clock entry gap just above the pins. ``clk_wide`` and
 ``clk_narrow`` stand on either side of the die's centre line (x = 110.565 um), and inside the
-slice their branches reach the rate mux within 0.8 ps of each other
+slice their branches reach the rate mux within 0.1 ps of each other
 (``scripts/clock_targets.tcl``). The top routes the clocks to the pins from the south.
 
 The port budgets count from the mean clock arrival at the slice's port registers. The top's tree
@@ -207,17 +207,17 @@ slice's pin plus that mean. The mean arrivals at the 317 port registers, as sign
 ==========  ==========================  =========  =========  =========
 Mode        Source pin                  SS (ps)    TT (ps)    FF (ps)
 ==========  ==========================  =========  =========  =========
-wide        ``clk_wide``                295.6      229.5      195.2
-narrow      ``clk_narrow``              292.9      227.5      193.6
-shift       ``clk_scan``                249.6      195.9      168.4
+wide        ``clk_wide``                294.7      228.6      194.4
+narrow      ``clk_narrow``              292.7      227.2      193.2
+shift       ``clk_scan``                249.5      195.6      168.1
 ==========  ==========================  =========  =========  =========
 
 One tree inside the slice serves both rates, so the top must match ``clk_wide`` and
 ``clk_narrow`` each in its own mode, from its source to the sixteen slice pins and to the
 neighbours' port registers. An error on one of them costs the port budgets of that mode only. A
 tool that balances on the model's clock tree path should be given the mean above. In the wide
-model at SS the ``clk_wide`` pin carries a minimum path of 32.2 ps and a maximum of
-308.8 ps for a rising edge, and neither is the mean.
+model at SS the ``clk_wide`` pin carries a minimum path of 31.7 ps and a maximum of
+307.2 ps for a rising edge, and neither is the mean.
 
 5. Neighbour Rules
 ==================
@@ -264,7 +264,7 @@ The static drop of the slice is judged with the block fed at 15 points a rail on
 every eighth strap, at crossings of same-rail M8 and M9 straps: VDD at x = 8.86 + 43.2 i um,
 y = 30.46, 73.66 and 116.86 um, and VSS at x = 27.76 + 43.2 i um, y = 27.76, 70.96 and 114.16 um,
 with i = 0 to 4. The top's grid must feed the block at least at those points. Each slice draws
-134 mA from each rail on the workload at SS (84.4 mW at 0.63 V, section 7).
+134 mA from each rail on the workload at SS (84.5 mW at 0.63 V, section 7).
 
 7. IR-Drop Share
 ================
@@ -276,16 +276,16 @@ The drop of the top's own grid and bumps down to those points is the top's budge
 The sign-off run took the power of the workload in the wide mode at SS, with
 extracted parasitics. For every macro it took both the Liberty power of the macro on the workload
 and the specification's 1.5 mW at 800 MHz, which ``power.macro_mw`` in
-``signoff/flint_det.limits.toml`` adds to each instance. Each macro therefore drew 3.78 to 3.81 mW
+``signoff/flint_det.limits.toml`` adds to each instance. Each macro therefore drew 3.78 to 3.80 mW
 in the IR analysis. The power is listed below.
 
 ==========================================  ============
 Part                                        Power (mW)
 ==========================================  ============
-Standard cells, Liberty                     23.75
-Macros, Liberty (2.28 to 2.31 each)         36.62
+Standard cells, Liberty                     23.84
+Macros, Liberty (2.28 to 2.30 each)         36.61
 Macros, 1.5 mW each (16)                    24.00
-Total                                       84.36
+Total                                       84.45
 ==========================================  ============
 
 With ideal supplies at the feed points of section 6 the run read the drop listed below.
@@ -293,7 +293,7 @@ With ideal supplies at the feed points of section 6 the run read the drop listed
 =====  ==========  ==========  ==========================================================
 Rail   Drop (%)    Drop (mV)   Worst point
 =====  ==========  ==========  ==========================================================
-VDD    2.01        12.7        ``u_eq_store.bank[3]`` macro, (112.688, 133.920) um
+VDD    2.02        12.7        ``u_eq_store.bank[3]`` macro, (112.688, 133.920) um
 VSS    2.10        13.2        ``u_eq_store.bank[1]`` macro, (95.948, 133.536) um
 =====  ==========  ==========  ==========================================================
 
@@ -316,9 +316,7 @@ The figures below rest on models rather than on measurement, and are estimates.
 of the pin list, and each mode's SDC reads without a warning and gives the final reports' worst
 setup and hold at both corners to 0.1 ps. ``make compare-models`` timed every model and the
 netlist with its SPEF at a top of one instance, against a tolerance of 3 ps
-(runs/model-compare.rst). Every port group lay within 1.8 ps except the setup of the ``xf_``
-inputs at SS, where the models read 4.0 ps less slack than the netlist in every mode, which errs on
-the safe side. No top-level router has read the abstract, and the
+(runs/model-compare.rst). Every port group lay within 0.3 ps in every mode and at both corners. No top-level router has read the abstract, and the
 models have not been compared with flat timing of sixteen instances.
 
 9. Changes from Release 1.1 to 1.2
@@ -342,8 +340,8 @@ Port or pin                 Change in 1.2
 
 Every view is new, from the new database, and the views of 1.1 stay in ``views/1.1/``. The pin
 list is that of 1.1 pin for pin, so the top keeps its placement and pin access. The SDC views
-refer the port budgets to ``u_bcjr_core.u_ctrl.ctx[225]_reg/CLK``, the register nearest the mean clock arrival on the
-extracted wires. The clock tree is new: the insertion delay is 322.2 ps from ``clk_wide`` and 319.6 ps from
-``clk_narrow``, against 324.9 / 322.9 ps in 1.1, and the skew 29.9 ps against 53.4 ps, so the
+refer the port budgets to ``u_chan_est.imag_sum_q[16]_reg/CLK``, the register nearest the mean clock arrival on the
+extracted wires. The clock tree is new: the insertion delay is 320.4 ps from ``clk_wide`` and 318.6 ps from
+``clk_narrow``, against 324.9 / 322.9 ps in 1.1, and the skew 36.1 ps against 53.4 ps, so the
 top balances its tree again to the mean arrivals of section 4. Hold at FF inside the slice and at
-its inputs is at least +8.4 ps in every mode, against +9.8 ps in 1.1.
+its inputs is at least +8.6 ps in every mode, against +9.8 ps in 1.1.

@@ -90,3 +90,9 @@ route-eighth,2026-12-25,854ba6e,8_eco wide SS/FF,-24.7,-35.0,8.2,0,0,,
 route-eighth,2026-12-25,c672aeb,final wide SS/FF,32.2,0.0,8.4,0,0,79936,10349.8
 route-eighth,2026-12-25,c672aeb,final narrow SS/FF,376.2,0.0,8.4,0,0,79936,10349.8
 route-eighth,2026-12-25,c672aeb,final shift SS/FF,1020.9,0.0,8.4,0,0,79936,10349.8
+route-ninth,2026-12-25,4532feb,6_detail_place wide,1.9,,30.7,,,,
+route-ninth,2026-12-25,4532feb,8_global_route wide SS/FF,-5.0,-5.9,8.5,0,,,
+route-ninth,2026-12-25,4532feb,8_eco wide SS/FF,11.3,0.0,8.6,0,0,,
+route-ninth,2026-12-25,4532feb,final wide SS/FF,11.1,0.0,8.6,0,0,80143,10393.3
+route-ninth,2026-12-25,4532feb,final narrow SS/FF,375.2,0.0,8.6,0,0,80143,10393.3
+route-ninth,2026-12-25,4532feb,final shift SS/FF,1022.5,0.0,8.6,0,0,80143,10393.3

@@ -9,18 +9,17 @@ once, one per 2,088 cycles. The slice is one flat level, `flint_det`, with three
 
 ![Routed layout](runs/img/layout_routed.png)
 
-The picture shows the final database of run route-eighth: M3 (dark blue), M4 and M5 wires and the
-macros' M4 obstructions (hatched); the M6 to M9 grid and the cell outlines are not drawn. The north
-row, with no cell rows between it and the core's north edge, holds the front end's stores
-(received spectra, weights, the three equalized stacks), the south row the forward and backward
-metric stores, the clock entry gap and the a priori stores.
+The picture shows the final database of run route-ninth, drawn with `scripts/layout_picture.py`
+from M3 (dark blue), M4 (light blue) and M5 (green) only; the M6 to M9 grid and the cells are not
+drawn, and the macros are the blank blocks. The north row, with no cell rows between it and the
+core's north edge, holds the front end's stores (received spectra, weights, the three equalized
+stacks), the south row the forward and backward metric stores, the clock entry gap and the a
+priori stores.
 
-**Status: release 1.2 laid out, not signed off.** Run route-eighth (runs/route-eighth.rst) laid
-out the RTL of release 1.2 from an empty build folder, and its sign-off run ends in SIGNOFF OPEN
-with 29 checks passed: the `rtl` check fails on 398 registers, behind a constant flop of the
-RTL that synthesis removes (signoff/pending and Open items), which needs an RTL change and another
-layout. Timing in all three modes, both clock targets, DRC, LVS and IR drop are met. The own
-scripts pass except the model comparison, which reads 4.0 ps against its 3 ps tolerance.
+**Status: release 1.2 signed off.** Run route-ninth (runs/route-ninth.rst) laid out the RTL of
+release 1.2 from an empty build folder, and `signoff run signoff/flint_det.toml --record` on its
+database ends in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and record not
+applicable). Every own script passes on the same database, the model comparison included.
 
 ## Release 1.2
 
@@ -39,6 +38,10 @@ below. Against release 1.1 it changes the following:
 - `scan_en` is left free in the `shift` mode and timed at 40% of the `clk_scan` period, so its
   fan-out is repaired and timed, and the `shift` models carry its setup and hold arcs.
 - The unused module `port_flop` is removed.
+- The recursion units register the branch-metric threshold `255 << shift` without its bit 7,
+  which every shift sets, so that no flop holds a constant.
+- Detailed placement puts each input's port buffer at its pin, and the floorplan stage keeps the
+  outline set at RTL freeze for any netlist.
 - The ECO passes, the final reports and the SDC views read the extracted parasitics before the
   constraints, so the port budgets count from the mean clock arrival on the extracted wires, as
   sign-off's do.
@@ -50,15 +53,16 @@ Each of the three function changes has a bench run that fails on the RTL before 
 it (`ends_even`, `ends_odd` and `pilots_params` with their follow-on tests, tb/), and sign-off's
 `faults` check plants the old unit back and expects that run to fail (tests/faults/). The function
 changes widen the metric paths of both recursion units and both LLR units and change the header
-parser, units that hold 40,727 of the 80,690 cells (runs/synth_units.csv), so the slice was laid
+parser, units that hold 41,281 of the 81,322 cells (runs/synth_units.csv), so the slice was laid
 out again from synthesis on the frozen outline, macro rows and pins rather than patched.
 
-Run route-eighth ran in one build folder on 8 threads, from synthesis to the views, the own
-scripts and `signoff run signoff/flint_det.toml --record`. Two ECO stages were written during the
-run and ran on its rerouted database: `eco_swap`, after the reroute read -24.7 ps of setup at SS,
-and `eco_split`, after sign-off read a slew of 0.342 ns at FF on two scan-enable nets. The stages
-ran across commits a3901b9 to c672aeb, and no stage's inputs changed after it ran, so the flow of
-commit c672aeb builds the same database from an empty folder; that was not run again.
+Run route-ninth ran in one build folder on 8 threads, from synthesis to the views, the own
+scripts and `signoff run signoff/flint_det.toml --record`, with the flow of commit 4532feb.
+Later commits change only a comment of `flow/floorplan.tcl` among the stages' inputs, so `make`
+at the head of the tree builds the same database from an empty folder; that was not run again. The
+run was started three times (runs/route-ninth.rst): the first start let the floorplan derive the
+outline from the new netlist, which left the frozen outline, and the second was stopped when CI's
+floorplan check after global placement found two cells over a rowless strip.
 
 ## Earlier releases
 
@@ -76,45 +80,45 @@ runs/signoff.csv.
 The RTL was frozen as of commit 8330c26 (doc/spec.rst, section 10.9), with 4 trellis states and
 16 macros. The frozen netlist set a die of 221.13 x 147.42 um (32,599.0 um2) and a core of
 216.81 x 143.10 um (31,025.5 um2) in a 3:2 rectangle, and these stay. Every RTL change since has
-a failing test or a report behind it, named in its commit. The current RTL gives 80,690 cells after
-synthesis and 53.18% starting utilization in the frozen outline.
+a failing test or a report behind it, named in its commit. The current RTL gives 81,322 cells after
+synthesis and 53.44% starting utilization in the frozen outline.
 
 ## Targets and results
 
-Every figure below comes from run route-eighth (runs/route-eighth.rst): the flow of commit
-c672aeb, the own scripts on its database, and `signoff run signoff/flint_det.toml --record` on the
-same build folder (runs/signoff.csv). The bench at 8 and 16 states, the rate switches and CI ran
-beside it on the same RTL.
+Every figure below comes from run route-ninth (runs/route-ninth.rst): the flow of commit 4532feb,
+the own scripts on its database, and `signoff run signoff/flint_det.toml --record` on the same
+build folder (runs/signoff.csv). The bench at 8 and 16 states and CI ran beside it on the same
+RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles per block | at most 2,200 | 2,088 | signoff bench |
 | Bench on RTL, 12 runs bit-exact against the model | pass | PASS, 17 of 17 items | signoff bench |
-| Bench at 8 and 16 trellis states | pass | 24 of 24 runs | make states-tests |
+| Bench at 8 and 16 trellis states | pass | 24 of 24 runs | make states-tests (commit f06fe4c, CI) |
 | Each mend's bench test against its unit before the mend | fail | 3 of 3 planted faults caught | signoff faults |
 | Coverage of lines and branches | 90% | 99.5% / 98.8% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | Gate-level bench, synthesized and final netlists | pass | PASS, 24 of 24 | signoff gatesim |
 | Final netlist against the synthesized netlist | pass | PASS, 6,899 of 6,899 registers | signoff equiv |
-| Final netlist against the RTL | pass | OPEN: 398 of 7,158 registers differ in random runs (Open items) | signoff rtl |
+| Final netlist against the RTL | pass | PASS, 7 of 7 items | signoff rtl |
 | Clock-domain crossings | pass | PASS, 11 of 11 items | signoff crossings |
-| Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, 152 checks pass | make system-tests |
+| Rate switches under traffic, shortest clk_core phase | at least 0.625 ns | 0.625 ns, every check passes | make system-tests (commit f06fe4c, CI) |
 | Scan shift through every chain | 16 chains | 16 chains of 428 or 429 flops (6,857), pass | make scan-tests |
-| Cells after synthesis | about 80,000 planned | 80,690 (signoff counts 80,674) | make synth |
-| Starting utilization, frozen 3:2 outline | 53% | 53.18%, 221.13 x 147.42 um die (32,599.0 um2) | scripts/cell_mix.py |
-| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +24.2 ps | make place |
-| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +32.2 / +376.3 / +1,020.9 ps | signoff slack |
-| Hold after routing, FF, every mode | 0 | +8.4 ps, on `xf_spec_in_data[24]` | signoff slack |
+| Cells after synthesis | about 80,000 planned | 81,322 (signoff counts 81,306) | make synth |
+| Starting utilization, frozen 3:2 outline | 53% | 53.44%, 221.13 x 147.42 um die (32,599.0 um2) | scripts/cell_mix.py |
+| Setup at placement, wide, SS, ideal clocks | at least -62 ps | +1.9 ps | make place |
+| Setup after routing, SS, wide / narrow / shift (worst of the setup and output-setup checks) | 0 | +11.1 / +374.7 / +1,022.5 ps | signoff slack |
+| Hold after routing, FF, every mode | 0 | +8.6 ps, on `xf_spec_in_data[60]` | signoff slack |
 | Slew at every corner | at most 0.32 ns | 0.288 ns at FF, on a scan-enable pin | signoff electrical |
-| SLVT share of cells | at most 28% | 22.7% | scripts/cell_mix.py |
-| Insertion delay, wide / narrow | at most 350 ps | 322.2 / 319.6 ps | scripts/clock_targets.tcl |
-| Skew, both functional modes | at most 80 ps | 29.9 ps | scripts/clock_targets.tcl |
-| Branch mismatch into the rate mux | at most 20 ps | 0.8 ps | scripts/clock_targets.tcl |
+| SLVT share of cells | at most 28% | 22.5% | scripts/cell_mix.py |
+| Insertion delay, wide / narrow | at most 350 ps | 320.4 / 318.6 ps | scripts/clock_targets.tcl |
+| Skew, both functional modes | at most 80 ps | 36.1 ps | scripts/clock_targets.tcl |
+| Branch mismatch into the rate mux | at most 20 ps | 0.1 ps | scripts/clock_targets.tcl |
 | Routing overflow, router markers | 0 | 0, 0 | global route, signoff routing |
-| Static IR drop, VDD / VSS | at most 3% | 2.01% / 2.10% | signoff ir |
+| Static IR drop, VDD / VSS | at most 3% | 2.02% / 2.10% | signoff ir |
 | DRC, LVS | clean | PASS, PASS | signoff drc, lvs |
-| Views read back, models against the netlist | pass, within 3 ps | check-views PASS; compare-models FAIL, `xf_` inputs' setup at SS 4.0 ps, every other group within 1.8 ps | make check-views, compare-models |
-| Power on the workload | (recorded) | 84.4 mW, 60.6 mW of it in the macros (36.6 mW Liberty, 24.0 mW from the specification's 1.5 mW each) | signoff power |
+| Views read back, models against the netlist | pass, within 3 ps | check-views PASS; compare-models PASS, every group within 0.3 ps | make check-views, compare-models |
+| Power on the workload | (recorded) | 84.5 mW, 60.6 mW of it in the macros (36.6 mW Liberty, 24.0 mW from the specification's 1.5 mW each) | signoff power |
 
 ## Building
 
@@ -142,15 +146,15 @@ signoff run signoff/flint_det.toml                        # the sign-off run on 
 The ECO stages (`eco_extract`, `eco_wide`, `eco_narrow`, `eco`, flow/eco.tcl) repair slew, setup
 at SS and hold at FF on the extracted wires of the routed database and reroute only the nets they
 change. The stages `eco_swap` and `eco_split` (flow/eco_swap.tcl, flow/eco_split.tcl) then mend
-the last setup and slew misses on the rerouted database. Run route-eighth took 2 hours 12 minutes
-on 8 threads from synthesis to the end of the ECO passes (53 minutes of it in detailed routing and
-31 in the ECO's route), 40 minutes for the two new stages, 27 for finish, reports and views, and
-18 minutes for the sign-off run. Detailed routing peaked at 31 GB.
+the last setup and slew misses on the rerouted database. Run route-ninth took 1 hour 22 minutes
+on 8 threads from the floorplan to the end of detailed routing (48 minutes of it in detailed
+routing, peak 28.9 GB), 28 minutes for the ECO passes, 24 for `eco_split`, and 20 for finish,
+reports and views; synthesis took 4 minutes.
 
 The test command of continuous integration is `make ci`, which `.ci/run` calls. It runs the
 model, clock, whole-top, mutant and scan tests and `signoff run --only
-lock,design,bench,coverage,mutants` beside the flow through placement with the floorplan check
-and `--early`, as two make jobs. Its time is under Open items.
+lock,design,bench,coverage,mutants` beside the flow through placement with the floorplan checks
+of the global and the legal placement and `--early`, as two make jobs. Its time is under Open items.
 
 ## Tools
 
@@ -180,17 +184,6 @@ flow's platform folder; no kit file is kept in this repository.
 
 ## Open items
 
-- Sign-off's `rtl` check finds 398 of 7,158 registers whose next states differ from the RTL in
-  its random runs. `threshold5 = 255 << shift` in `bcjr_fwd` and `bcjr_bwd` has bit 7 set for
-  every shift, so synthesis replaces the flops of that bit in both units by the constant, and the
-  random runs give the RTL's copies other values. Everything behind `branch_cap` then differs
-  (`alpha`, `tail`, `tail_sum`, `metric7` and the forward LLR unit's `metric0`). From reset the
-  bits are 1 before any metric uses them, and sign-off's gate-level bench passes 24 of 24 on both
-  netlists. The RTL must not register the constant bit, and the slice then needs another layout.
-- The model comparison (`make compare-models`) reads 4.0 ps less setup slack on the `xf_` inputs
-  at SS in every mode from the models than from the netlist, against a tolerance of 3 ps; every
-  other group lies within 1.8 ps. The models hold each port net as one capacitance behind the
-  top's driver, which errs on the pessimistic side; which port sets the figure was not traced.
 - The ECO passes of flow/eco.tcl judge the nets that they change on placement estimates. In
   route-eighth that read 55 ps of setup gain where the rerouted wires gave 24 ps, and buffered
   two scan-enable nets to 15% under the slew limit that read 7% over it once routed. The stages
@@ -208,14 +201,14 @@ flow's platform folder; no kit file is kept in this repository.
 - Three mutants survive (two in all logic, one in control), and sign-off's check counts them.
   Mutant 17 is proven equivalent by Yosys. Mutant 92 is proven equivalent from reset by a
   k-induction proof of the operation words, and the hold order that keeps mutant 8 unread is
-  proven by PDR with SymbiYosys; each proof fails on its planted schedule faults
-  (runs/mutant-survivors.rst, `make mutant-checks`). That the bit which mutant 8 corrupts, read
-  only by prefetches and idle steps, reaches no store or extrinsic word is not proven, and no
-  second engine checks the PDR proof.
+  proven by PDR with SymbiYosys, whose two PDR engines run side by side until the first answers;
+  each proof fails on its planted schedule faults (runs/mutant-survivors.rst, `make
+  mutant-checks`). That the bit which mutant 8 corrupts, read only by prefetches and idle steps,
+  reaches no store or extrinsic word is not proven, and no engine checks another's proof.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
 - Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345), and the macros are
   black boxes with typical-only timing, so macro paths, power and IR drop are estimates.
-- CI took 2,163 s (36 minutes) on a fresh clone of commit 854ba6e with an empty HOME, on 7 cores
-  beside the layout run, against the 20 minutes aimed at; `make states-tests`, added since, adds
-  about 3 minutes to the function job, which is the shorter of the two.
+- CI took 1,903 s (32 minutes) on a fresh clone of commit f06fe4c with an empty HOME, on 7 cores
+  beside the layout run, against the 20 minutes aimed at. The layout job, through synthesis,
+  global placement (about 16 minutes) and the scan shift, is the longer of the two.
