@@ -205,6 +205,10 @@ flow's platform folder; no kit file is kept in this repository.
   each proof fails on its planted schedule faults (runs/mutant-survivors.rst, `make
   mutant-checks`). That the bit which mutant 8 corrupts, read only by prefetches and idle steps,
   reaches no store or extrinsic word is not proven, and no engine checks another's proof.
+- The floorplan check judges the edge strips of a global placement on their rows only, since
+  global placement leaves cells over rowless area up to its overflow target (two over the strip
+  north of `u_wgt_store` in route-ninth). Cells in the strips are judged on the legal placement,
+  in `make place`, the full rebuild and CI.
 - The crossings of the clock switch are listed with the scheme "other", which signoff takes on
   the written reason; the handshake itself is tested by tests/clock.
 - Sign-off's DRC deck runs on a drawn sample of the die's windows (69 of 345), and the macros are
