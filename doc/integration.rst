@@ -328,8 +328,8 @@ release 1.1. It changes the function at two ports and the timing of one pin, as 
 ==========================  ===================================================================
 Port or pin                 Change in 1.2
 ==========================  ===================================================================
-``dec_ext``                 Second-pass extrinsic values carry none of their step's own a priori
-                            value (Flint-DET Slice Specification, sections 4.2 and 4.5), and the
+``dec_ext``                 In second-pass extrinsic values the step's own a priori cost cancels
+                            (Flint-DET Slice Specification, sections 4.2 and 4.5), and the
                             last step of a rail leaves while both slots wait at a turnaround
                             for a priori values (section 5.3)
 ``xf_spec_in_ready``        Low ahead of every header beat while both received buffers are held

@@ -259,9 +259,18 @@ value, so it rounds toward minus infinity (L_i - La_i = -1 gives E_i = -1, and 1
 1.0 has no scaling and sends sat8(L_i - La_i) in the second pass and sat8(L_i) in the first.
 
 The cost c_i takes one value on every branch with b_i(u) = 0 and another on every branch with
-b_i(u) = 1, and the second less the first is exactly La_i. L_i therefore contains La_i in full,
-whether or not the channel part is capped, and L_i - La_i contains none of it. On a rail without
-channel information (every tap 0) E_0 = E_1 = 0 at every step.
+b_i(u) = 1, and the second less the first is exactly La_i. L_i therefore contains the step's own
+a priori cost in full, whether or not the channel part is capped, and the cost cancels in
+L_i - La_i. On a rail without channel information (every tap 0) E_0 = E_1 = 0 at every step.
+
+The step's own a priori value still reaches E_i through beta_{n+1}, whose branch metrics at the
+following steps take tails that hold the code of step n. Up to step 255 those tails come from the
+forward survivors, which are chosen on forward metrics that hold the cost of step n's input code and
+so depend on La_0[n] and La_1[n]. From step 256 on they come from the decisions d of section 4.4,
+which in the second pass are the codes of the a priori signs. Only the last steps of a rail, whose
+beta_{n+1} takes no tail that holds the code of step n, are free of La_i. E_i also takes the other
+bit's a priori value of its step through the minimum over the two input codes that give bit i the
+same value.
 
 A positive value favours bit 0. The forward LLR unit serves steps 256 to 511 with its own alpha,
 its own branch metrics and beta read from the backward store. The backward LLR unit serves steps

@@ -675,7 +675,10 @@ def test_rail_without_channel_gives_zero_extrinsic():
 
 def test_extrinsic_does_not_hold_own_apriori():
     # A new magnitude of the step's own a priori value, with its sign kept so
-    # that the backward unit's decisions stay, must leave that step's E alone
+    # that the second pass's decisions stay. The own cost cancels, and at
+    # steps 255 to 511 no forward survivor carries the value, so that step's
+    # E stays (doc/spec.rst section 4.5). At steps 0, 5 and 130 the forward
+    # survivors can carry it; the assertion there holds for this seed.
     rng = np.random.default_rng(16)
     for states, noise_var, sigma in ((8, 4096, 700), (8, 0, 900), (4, 300, 2000), (16, 4096, 700)):
         codes = rng.integers(0, 4, fm.STEPS)

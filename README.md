@@ -30,7 +30,7 @@ below. Against release 1.1 it changes the following:
   so the last step of a half-period leaves during the turnaround. A decoder that answers a block's
   I rail only after its Q1 rail no longer stops the slice (doc/spec.rst section 5.3).
 - The branch metric carries the whole a priori cost outside the cap at 255 (doc/spec.rst sections
-  4.2 and 4.5), so a second-pass extrinsic holds none of its step's own a priori value. A rail
+  4.2 and 4.5), so in a second-pass extrinsic the step's own a priori cost cancels. A rail
   without channel information now gives 0 at every step.
 - `spec_rx` takes no header beat while both received buffers are held (doc/interface.rst
   section 3).
@@ -191,9 +191,13 @@ flow's platform folder; no kit file is kept in this repository.
   they were.
 - The time within which the decoder must return extrinsic credits is not specified. In
   simulation, credits returned 30 cycles late stalled the slots and gave 2,112 cycles per block.
-- At steps 256 to 511 an extrinsic value still depends on the sign of its step's own a priori
-  value, through the backward recursion's decision tails (doc/spec.rst section 4.4), although
-  the branch metric now carries the whole a priori cost.
+- A second-pass extrinsic value still depends on its step's own a priori value, at every step
+  but the last ones of a rail, through the tails of the following steps in beta: the forward
+  survivors up to step 255 and the decisions d, the a priori signs, from step 256 on
+  (doc/spec.rst section 4.5). The model test `test_extrinsic_does_not_hold_own_apriori` changes
+  only the magnitude of one a priori value, which leaves the decisions alone; at its steps 0, 5
+  and 130 the value can still move E through the forward survivors, and its assertion there holds
+  for its seed, not for every rail.
 - Trial synthesis set the planned size in the targets above, at 4 trellis states and 16 macros,
   against the first estimate of 52,000 cells and 19 macros at 8 states. Eight states gave 114,800
   cells, and 4 states, the size nearest the estimate, 79,622 (runs/synth_states.rst, doc/spec.rst
